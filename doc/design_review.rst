@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed twice before design work. Each review worked concrete cases
+through the plan and kept only the faults it could show with a failing case. The
+specification (plan.rst and interface.rst) carries every fix below. The tests named are
+runs of the top-level testbench, selected by the plusarg shown, and the floorplan
+findings are held by the floorplan check (scripts/check_floorplan.py). The tables record
+what covers each fault, not the results of those runs.
+
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - rst_n falls, and with a synchronous two-stage synchronizer and synchronous reset
+       every ready, tob_valid and reg_ack stays live for two to three edges. Up to 12
+       quotes are taken and up to 3 updates leave while the block is in reset.
+     - serious
+     - The synchronizer flops assert asynchronously (DFFASRHQN, outside the scan chains),
+       and srst_n gates every ready, valid and reg_ack.
+     - +test=reset, with rst_n asserted in mid-traffic at both frame phases and an access
+       in the first cycle after the row clear
+   * - 2
+     - The kit's fakeram_256x128 model ORs a write into the old word. After reset the
+       memory is unknown and stays so, and a dealer who quotes 0x64 and then 0x65 is
+       stored with a corrupted expiry and parity.
+     - serious
+     - Our own overwrite models of both macros, named under [[macro]] in the sign-off
+       configuration, are used in every simulation, and the row clear zeroes every row.
+     - +test=rewrite, on the RTL and on both netlists
+   * - 3
+     - tob_ready held low fills a bank's update queue and the bank stops issuing. A query
+       taken in cycle 12 has no row in cycle 19, and a full bucket misses the next tick.
+     - serious
+     - Queries never wait on the update queue. Row operations go on, a full queue sets
+       the row's bit in a 512-bit owed map, and owed rows are read and sent with cause
+       conflated once there is room.
+     - +test=tob_stall
+   * - 4
+     - Queries to tier 0 every 2 or 4 cycles take bank 0's read slots. Its input queue
+       fills, and head-of-line blocking in the port queues stops all four quote ports.
+     - serious
+     - query_ready also falls while any bank's input queue is full, and the throughput
+       guarantee is stated per tier (one query every 16 cycles).
+     - +test=query_flood
+   * - 5
+     - Evictions become urgent when the evictions left equal the frames left, but queries
+       taken in the last cycles still take read slots, so two rows are still due at the
+       next tick.
+     - serious
+     - The urgency margin counts the three queries already taken. The second review
+       replaced the rule by the fixed threshold URGENT_FRAME = 1,528.
+     - +test=urgency
+   * - 6
+     - In the frame after a tick an insert and the bucket read both need the single-port
+       wheel macro. One of them is lost, leaving an entry that is never evicted or a
+       bucket that is never cleared, and holding the insert instead makes quote to
+       update 10 cycles.
+     - serious
+     - The bucket read takes the first frame without an insert after the count changes.
+       An insert under the new count never writes the current bucket.
+     - +test=tick_sweep
+   * - 7
+     - A query reads a row whose best entry has expired or fails parity. It shows the
+       stale best, counts the parity error once per query, and the top-of-book stream
+       disagrees until a row operation touches the row.
+     - minor
+     - The query leaves such entries out, counts nothing and marks the row due, so that
+       one eviction drops, counts and updates. The injection inverts only entry 0's
+       parity bit.
+     - +test=parity
+   * - 8
+     - A dealer's requote on port 1 overtakes the earlier quote, which waits on port 0
+       behind a quote for another tier, and the stale price stays in the book.
+     - minor
+     - The interface specification states that order is kept within a port and free
+       between ports, so upstream sends one dealer's quotes for one row on one port.
+     - the interface specification, Where requests meet, and +test=cases, which shows
+       both orders on two ports
+   * - 9
+     - The register block was to sit between the south banks in a gap of 5.5 um.
+     - minor
+     - The macro rows are flush with the west and east core edges, which leaves about
+       29.6 um between the banks of a row for the register block and the south pins.
+     - the floorplan check (scripts/check_floorplan.py)
+   * - 10
+     - The core was sized with the plain flop's area, so the placed design starts at
+       about 63.3% instead of 62%.
+     - minor
+     - The starting utilization counts every flop at the scan flop's area (0.3645 um2).
+     - the floorplan check (scripts/check_floorplan.py), which measures utilization
+       after the scan swap
+   * - 11
+     - The wheel macro's view is typical-only too, and the macro pin counts were wrong.
+     - minor
+     - Both macros take the 10% derate, and figures resting on them are marked as
+       estimates. The pin counts come from the macro views: 267 signal pins on the row
+       macro and 521 on the wheel macro.
+     - no test, held by the sign-off configuration and the plan, Memories
+
+The first review also recomputed and found sound the memory arrangement, the field
+widths and pin counts, the forward between row operations, the back-to-back wheel
+read-modify-writes, the modulo-256 expiry compare for lifetimes 1 to 63, the latency
+counts, the fit of the macro rows and staggered wheels, and the macro read and write
+paths. Macro hold at the fast corner closes by only a few picoseconds with the early
+SRAM clock, so hold buffers are still expected there.
+
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - All four ports send tier-0 quotes, so every frame of bank 0 could hold an insert.
+       The bucket read needs a frame without one and never gets it, so the bucket is
+       never read, its entries stay in the book past their expiry and the bucket is
+       never cleared.
+     - serious
+     - A pending bucket read makes the bank urgent after URGENT_FRAME frames like any
+       outstanding eviction, and an urgent bucket read takes its frame from the inserts.
+     - +test=backlog
+   * - 2
+     - With ticks further apart than 4,096 cycles the frames left before the earliest
+       next tick reach zero 2,048 frames after a count change, and the urgency test then
+       holds with no eviction outstanding. query_ready stays low until the next tick.
+     - serious
+     - A bank is urgent only while its due register is not empty or a bucket read is
+       pending, and only from URGENT_FRAME = 2,048 - 512 - 1 - 3 - 4 = 1,528 frames
+       after its count changed.
+     - +test=idle_ticks, and +test=urgency for the deadline
+   * - 3
+     - The plan withdraws on size 0 and rejects on lifetime 0. A withdrawal sent with
+       lifetime 0 is rejected, and the dealer's old quote stays in the book until it
+       expires.
+     - serious
+     - Size 0 withdraws whatever the lifetime. Only a quote with size not 0 and lifetime
+       0 is rejected, at the port queue input, where it is taken, counted and dropped.
+     - +test=cases
+   * - 4
+     - The query zeroes an expired or parity-failing entry in its place. When that is
+       entry 0, the answer's best is empty while entry 1 holds a live quote, and the row
+       is no longer best first without gaps.
+     - serious
+     - A query drops and compacts like a row operation on its own copy. It writes
+       nothing back, counts nothing, sends no update, and marks the row due if it
+       dropped anything.
+     - +test=parity, and +test=cases
+   * - 5
+     - One tier gets a query every frame, and queries win every read slot. A quote at
+       the head of that bank's input queue waits as long as the queries last, because
+       query_ready falls only when the queue is full, and it is not.
+     - serious
+     - When the head quote has waited INSERT_WAIT = 8 frames the bank is starved, and
+       query_ready stays low until that quote issues.
+     - +test=query_flood and +test=backlog
+   * - 6
+     - Owed rows were to be read in free frames. With an insert in every frame there is
+       none, so after a top-of-book stall the last state of an owed row is never sent.
+     - serious
+     - An owed read that has waited OWED_WAIT = 16 frames with room in the update queue
+       goes ahead of inserts. Owed rows go lowest first, the owed bit clears when the
+       update is queued, and sequence numbers are given at the queue, so each tier's
+       stream has no gaps.
+     - +test=backlog and +test=tob_stall

@@ -1,0 +1,538 @@
+Constance-QB plan
+=================
+
+Constance-QB is the request-for-quote book slice of a trading ASIC. It keeps, for 256
+instruments, both sides and four size tiers, a row of the best dealer quotes in price
+order. Quotes arrive on four 96-bit west ports, wait in a queue per port and cross a 4x4
+crossbar to the bank of their tier. Each of the four banks holds its 512 rows (256
+instruments, two sides) of eight 64-bit entries in eight row macros, and keeps a timing
+wheel of 64 buckets in two more macros so that quotes leave the book when they expire.
+A query from the east edge reads one whole row back at a fixed latency of 7 cycles, and
+each change of a row's best entry is sent east as a 128-bit top-of-book update. A
+register block on the south edge holds identification, status, counters and a parity
+error injection.
+
+The block is flat, in ASAP7, with one clock ``clk`` at 853.333 ps (1171.875 MHz). It has
+two modes, ``func`` (scan_en held at 0) and ``shift`` (scan_en held at 1, 4.0 ns). The
+top module is ``constance_qb`` and its sizing parameter ``ENTRIES`` is 8, accepted from 4
+to 8. Everything that can be seen at the ports, including the book's rules and the
+formats, is specified in the interface specification (interface.rst). This document
+explains how the design meets it and derives the sizes and margins behind the
+floorplan, the clocking and the power grid.
+
+
+Units
+-----
+
+**Port queues.** Each quote port writes an 8-entry queue beside the west edge. A quote
+with size not 0 and lifetime 0 is rejected at the queue input. The handshake takes it
+and the port's rejected counter counts it, but it is not queued. The queue's ready falls
+only when it is full, so every port absorbs a burst of eight quotes whatever their tiers.
+
+**Crossbar.** Each bank has a round-robin arbiter that picks one of the port queue heads
+addressed to it, so at most one quote per bank and four in all move each cycle. The
+crossbar keeps 4 credits per bank, one for each entry of the bank's input queue. It
+spends a credit on every quote it sends and gets it back from the bank's ``in_pop`` pulse
+when the quote leaves the input queue, so a bank's queue is full exactly when its credits
+are 0 and the crossbar never needs the bank's queue state in the same cycle. A port whose
+head waits for a full bank holds back its quotes for other tiers too, which is why the
+query port also stops while an input queue is full (see Bank load per tick interval).
+
+**Bank engine.** Each bank (``qb_bank``, one per tier) works in two-cycle frames and does
+one row operation or one query per frame: an insert, an eviction, an owed read, a query
+or the wheel's bucket read. It holds a 4-entry input queue, a query register, the
+row pipeline, a 512-bit due register, a 512-bit owed map, a 4-entry top-of-book update
+queue, its 24-bit tick count and its sequence number.
+
+**Timing wheel.** Each bank's wheel is two 64x256 macros. Bucket b is word b of both
+macros, and row r owns bit r[7:0] of the macro that r[8] selects. An insert sets its
+row's bit in bucket expiry[5:0] by a read in its read slot and a write in the write slot
+of the same frame, so the next frame already reads the new word and the wheel needs no
+forward. The wheel bit is set for every quote with size not 0, even one that is then
+dropped as worst, because the rank is known only two cycles after the wheel read. Such a
+bit, and the bit of an entry that was later replaced, only causes an eviction that finds
+nothing. When the count changes, the bucket read loads both words of the new current
+bucket into the due register (merged with any rows still due) and writes them back as
+zero. The due register then issues one eviction per set bit, lowest row first.
+
+**Response path.** The east input register takes the query and passes it to the bank of
+its tier, whose query register takes the next read slot. The compacted answer appears
+in the bank's merged-row register, and the east output register samples the register of
+the queried bank at edge 7 after the transfer. A query writes nothing back, so its answer
+never feeds the forward.
+
+**Top-of-book stage.** Next to the east edge, a round-robin arbiter looks at the heads of
+the four update queues and moves at most one update per cycle into a 2-entry output
+buffer, whose head drives tob_data. It decides from registered state only, so the pop
+signals into the banks start at flops.
+
+**Register block.** It sits at the south edge, in the gap between the two south banks,
+with the tick register. It answers the register port, keeps its own 24-bit tick count,
+and counts the event pulses of the ports and banks in 32-bit counters.
+
+**Reset synchronizer.** rst_n passes a two-stage synchronizer (``reset_sync``, two
+DFFASRHQNx1 flops that assert asynchronously and release on the clock, kept out of the
+scan chains). Its output srst_n resets every control register synchronously and gates
+every ready, valid and reg_ack.
+
+
+Frames and the row pipeline
+---------------------------
+
+All four banks run the same frame phase, which starts when the reset ends. The first
+cycle of a frame is the read slot, in which the row macros and the wheel macros may only
+read, and the second is the write slot, in which they may only write. A single-port
+macro therefore never sees a read and a write at one edge. Take R as the edge at which a
+row operation's read slot reads the row macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - What is loaded
+   * - R
+     - row macro read (all four slices of the row's depth) and, for an insert or the
+       bucket read, the wheel macro read
+   * - R+1
+     - merge stage 1: per entry the parity check, the expiry check, the dealer match and
+       the price compare with the quote, and the wheel write
+   * - R+2
+     - merge stage 2: rank, shift, drop beyond ENTRIES and compaction into the
+       merged-row register, while the next frame's macro read takes place
+   * - R+3
+     - row write-back (write slot of the next frame), the best compare with the update
+       into the update queue (or the owed map when the queue is full), and the event
+       pulses to the register block
+   * - R+4
+     - the east stage may take the update into its output buffer
+
+The next row operation reads at R+2, one edge before the write-back. If it is on the
+same row, merge stage 1 takes the merged-row register instead of the macro data. This
+forward is the only bypass. An operation two frames later reads at R+4 and finds the
+row already written at R+3. Take two quotes for the same row in back-to-back frames as
+an example. The second reads stale data at R+2, but its stage 1 at R+3 takes the first
+quote's merged row, so the second merge starts from the first one's result. A query in
+between breaks the chain without harm, because the operation after the query reads at
+R+4 from the macro.
+
+In each read slot the scheduler takes the first of these that is ready:
+
+#. a query, which is never held back because its response has a fixed cycle
+#. urgent eviction work, which is a due eviction or the bucket read while the bank is
+   urgent
+#. an owed read that has waited OWED_WAIT = 16 frames with room in the update queue
+#. an insert or withdrawal from the head of the input queue
+#. a due eviction
+#. the bucket read, which can only take a frame with no insert
+#. an owed read, when the update queue has room for it
+
+An owed read is issued only when the update queue has room, counting the updates still
+in the pipeline, so that its own update is never diverted again.
+
+
+Latency
+-------
+
+A transfer in cycle 0 is captured at edge 1. Whether the read slot falls at edge 3 or 4
+depends only on the frame phase. A query that reads at edge 3 leaves its answer in the
+merged-row register at edge 5, and that register next loads at edge 7, so the east
+output register still finds the answer there at edge 7. Both phases therefore answer in
+cycle 7.
+
+.. list-table:: Query to response
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Read at 3
+     - Read at 4
+   * - east input register
+     - 1
+     - 1
+   * - bank query register
+     - 2
+     - 2
+   * - row macro read
+     - 3
+     - 4
+   * - merge stage 1
+     - 4
+     - 5
+   * - merged-row register (compacted answer)
+     - 5
+     - 6
+   * - east output register, resp_valid in cycle 7
+     - 7
+     - 7
+
+.. list-table:: Quote to top-of-book, no contention
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Read at 3
+     - Read at 4
+   * - port queue
+     - 1
+     - 1
+   * - bank input queue (crossbar)
+     - 2
+     - 2
+   * - row macro read, wheel read
+     - 3
+     - 4
+   * - merge stage 1, wheel write
+     - 4
+     - 5
+   * - merged-row register
+     - 5
+     - 6
+   * - update queue, row write-back
+     - 6
+     - 7
+   * - east output buffer, tob_valid
+     - 7
+     - 8
+
+The query takes 7 cycles in every bank, as the statement of work asks. The quote's
+update is out in 7 or 8 cycles, against the specification's limit of 9. Contention adds
+to the quote path only: a busy port queue, a lost crossbar arbitration, a query or urgent
+work in the bank's frame, or another bank's update in the east stage.
+
+
+Bank load per tick interval
+---------------------------
+
+Ticks come at least 4,096 cycles apart, which gives each bank 2,048 frames per tick
+interval. One quote per cycle spread evenly over four tiers is 1,024 inserts per bank.
+A bucket can mark all 512 rows, which costs up to 512 evictions and one frame for the
+bucket read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Work per bank and tick interval
+     - Frames
+   * - frames available
+     - 2,048
+   * - inserts at one quote per cycle over four tiers
+     - 1,024
+   * - evictions of a full bucket
+     - up to 512
+   * - bucket read
+     - 1
+   * - left for queries and owed reads
+     - 511
+   * - guaranteed queries, one per 16 cycles per tier
+     - 256
+
+The guarantee is stated per tier, and with 255 frames spare. A heavier query load on one
+tier takes that bank's frames from its inserts. The bank's input queue then fills, and
+because a full queue would block every port whose head quote is for that tier, the query
+port stops while any input queue is full. The inserts of every tier keep flowing, and
+the queries pay.
+
+
+Eviction deadline
+-----------------
+
+A bank must finish a bucket's evictions before its count changes again, or the next
+bucket's rows pile onto the due register. Evictions rank below inserts, so under a
+steady insert load they wait. A bank therefore becomes urgent when it has evictions
+outstanding (a non-empty due register or a pending bucket read) and at least
+URGENT_FRAME frames have passed since its count last changed. While any bank is urgent
+query_ready is low and urgent work goes ahead of inserts.
+
+URGENT_FRAME = 2,048 - 512 - 1 - 3 - 4 = 1,528. Of the 2,048 frames, 512 bound the
+evictions the due register can hold, 1 is the bucket read, 3 are the queries that can
+still reach the bank after it turns urgent, because query_ready is registered and the
+query path is two registers deep, and 4 are margin. A fixed
+threshold saves counting the set bits of a 512-bit register every cycle.
+
+For example, let a tick make a full bucket current in bank 0 while all four ports send
+tier-0 quotes, so that every frame could hold an insert. Nothing is evicted at first,
+since the bucket read needs a frame without an insert. At frame 1,528 the bank becomes
+urgent. The three queries in flight take three frames, and the bucket read and 512
+evictions take 513 more, so the bank is done at frame 2,044, four frames before the
+earliest next count change.
+
+Urgency needs outstanding work, so between ticks far apart, or with an empty bucket, the
+query port never stops for it. Ticks closer than 4,096 cycles are still handled. A count
+change that finds evictions outstanding is counted as a late bucket, and the new bucket
+is ORed into the due register, so no entry is lost.
+
+
+Starved inserts and owed reads
+------------------------------
+
+Queries always win the read slot, and the query port can send one query per frame to
+one tier. Without a further rule a quote at the head of that bank's input queue could
+wait for as long as the queries last, because the queue is not full. When the head quote
+has waited INSERT_WAIT = 8 frames the bank raises ``starved``, and query_ready stays low
+until that quote issues. The queries already accepted still take their frames first.
+
+Owed reads have the lowest priority, so a bank busy with inserts in every frame would
+never send its conflated updates. An owed read that has waited OWED_WAIT = 16 frames
+with room in the update queue therefore goes ahead of inserts. Owed rows are taken
+lowest row index first.
+
+
+Reset and row clear
+-------------------
+
+The synchronizer flops assert asynchronously, so srst_n falls as soon as rst_n does, and
+the gating forces every ready, valid and reg_ack low before the next clock edge. The
+control registers reset synchronously on srst_n, because no scan flop of the kit has an
+asynchronous reset. Only control state is reset, which covers the state machines,
+pointers, valid bits, counters, the due register and the owed map. Data registers such
+as queue entries and row registers are not reset, since they are never used without a
+valid bit.
+
+Take edge 0 as the first edge that samples rst_n high. srst_n rises after edge 1, and
+from edge 2 every bank writes zero to one address of all eight row macros per cycle
+(addresses 0 to 255, so both depths of all slices at once) and to one wheel word in each
+wheel macro while the address is below 64. The last write is at edge 257, clear_done
+loads at edge 258 and the readies rise in cycle 258. The register port answers from
+edge 2 on, so STATUS.clear_done can be polled during the clear. The memories start
+unknown in simulation, and the clear is what makes them zero.
+
+
+Storage formats
+---------------
+
+A row of 512 bits is split over four slices of 128 bits. Slice c (0 to 3) holds entry
+2c in word bits [63:0] and entry 2c+1 in word bits [127:64]. Each slice has two macros,
+one per depth. Row r lives at depth r[8] (the side) and address r[7:0] (the
+instrument). A bank's row macros are named ``u_row_s<c>_d<d>`` and its wheel macros
+``u_wheel_h<h>``, each wrapper holding its macro as ``u_macro``, and the four banks are
+``u_bank0`` to ``u_bank3`` (tier = index). The floorplan script finds the macros by these
+names.
+
+With ENTRIES below 8, entries ENTRIES to 7 are written as zero and read as empty, so the
+memories, ports and latencies stay as they are.
+
+The wheel's bucket b is word b of both wheel macros, bit r[7:0] of macro r[8] belongs to
+row r, and the due register is the two 256-bit words side by side, bit r for row r.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 16 34
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Signal pins
+   * - rows
+     - fakeram_256x128
+     - 32
+     - 16.72 x 84.0
+     - 1,404.5 each, 44,943 in all
+     - 267: 128 read data, 128 write data, 8 address, we, ce, clk
+   * - wheel
+     - fakeram7_64x256
+     - 8
+     - 33.25 x 46.8
+     - 1,556.1 each, 12,449 in all
+     - 521: 256 read data, 256 write data, 6 address, we, ce, clk
+
+The 40 macros cover 57,392 um2. Every signal pin of both macros is on the left edge on
+M4, and their supply pins are M4 straps across the whole macro. The plan's figure of 267
+signal pins holds for the row macro only. The wheel macro's 521 pins sit at a pitch of
+about 0.09 um along its 46.8 um edge, so that edge must face open routing space and never
+another macro.
+
+Both macros have typical-only timing views (0.7 V, 25 C), with 218 ps from clock to read
+data and 50 ps of setup and hold. We take 240 ps for the read (a 10% derate) at every
+corner, and every figure that rests on these views is an estimate. Each macro is used
+behind a wrapper (``row_ram``, ``wheel_ram``) and has a simulation model of our own in
+sim/, because the kit's row model ORs each write into the old word, which would corrupt
+every rewritten row, and the kit has only an empty stub for the wheel.
+
+
+Area and floorplan
+------------------
+
+The cell estimate is the plan's 85,000 cells at ENTRIES = 8, of which about 42,000 are
+in the four banks, 7,000 in the port queues and 5,000 in the response path. The flop
+count can be checked from the register inventory:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Registers
+     - Flops (estimate)
+   * - per bank: input queue 384, merge stage 1 about 640, merged row 512, due 512,
+       owed 512, update queue 512, query, counts and control about 170
+     - about 3,240, so 13,000 for four
+   * - port queues, 4 x 8 x 96
+     - 3,072
+   * - east input and output registers and output buffer
+     - about 800
+   * - register block counters and control
+     - about 1,200
+   * - total
+     - about 18,000
+
+That agrees with the plan's 20,000 flops. We count every flop at the area of the scan
+flop SDFHx1 (0.3645 um2), because scan flops replace the plain ones right after the
+floorplan and that is the netlist that is placed. The plain DFFHQNx1 is 0.2916 um2, and
+sizing with it would leave the placed design at 63.3% instead of 62%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um2)
+   * - 20,000 flops at 0.3645
+     - 7,290
+   * - 65,000 other cells at 0.09
+     - 5,850
+   * - standard cells
+     - about 13,100
+   * - 40 macros
+     - 57,392
+   * - core at 62% utilization
+     - about 113,800
+
+At 1.4 to 1 the core is about 399 x 285 um. These are estimates, and the first synthesis
+sets the real cell area, from which the outline is fixed at RTL freeze.
+
+**Macro rows.** The row macros stand in two rows of 16 along the north and south core
+edges, tier 0 and tier 1 in the north row and tier 2 and tier 3 in the south row. The two
+depths of a slice face each other across a 12 um channel, one macro mirrored (MY) and one
+not (R0), so that both pin edges open onto the channel, where the slice's stage 1, merge
+and write registers are placed. Pairs stand back to back with 1 um between them. A pair
+is 2 x 16.72 + 12 = 45.44 um wide and a bank 4 x 45.44 + 3 = 184.8 um. Each macro row is
+flush with the west and east core edges, which leaves a gap of about 29.6 um between the
+two banks of a row. The register block, the tick register and the south pins use the
+gap in the south row.
+
+**Central band.** Between the macro rows lies a band about 285 - 2 x 84 = 117 um high,
+less whatever halo the macros get. It holds the port queues and crossbar at its west end
+beside the quote pins, the response output register and the top-of-book stage at its
+east end, and each bank's scheduler, rank logic and wheel beside its own macros.
+
+**Wheels.** A bank's two wheel macros sit side by side on the band's edge next to their
+bank, each with its pin edge facing open band. The north wheels hang down to y = 154.3 um
+and the south wheels reach up to y = 130.8 um, which leaves 23.5 um between them where
+they overlap in x. We stagger the north and south wheels so that they never overlap in
+x, which leaves at least 117 - 46.8 = 70 um of band height at every point for the
+west-to-east buses.
+
+**Keep-out.** The 24 x 24 um keep-out is centred 40% of the width from the west edge and
+halfway up, at about (159.6, 142.5) um, so it covers x 147.6 to 171.6 and y 130.5 to
+154.5. It lies in the band between the two west banks and clear of the macro rows. A
+wheel in that x range would overlap it by about 0.3 um at either side, so no wheel is
+placed there. Both west wheel pairs fit west of it (2 x 66.5 = 133 um of the 147.6 um).
+The keep-out gets a hard placement blockage and routing blockages on M1 to M4, and the
+buses pass over it on M5 to M7.
+
+**Pins.** The west and east pins are spread over each edge's span of the band on M4 and
+M6. On the east edge that is 666 pins in about 117 um, about 0.35 um per pin on each
+layer, and on the west edge 392 pins, about 0.6 um. The 115 south pins go over the south
+gap on M5 and M7, about 0.5 um per pin on each layer.
+
+**Taps.** Rows shorter than 14 um beside a macro get no taps from the standard command,
+so our own script places taps in the 12 um slice channels.
+
+
+Clocking and scan
+-----------------
+
+The block has one clock tree, from ``clk``. Clock gates (ICGx2 behind ``clock_gate``) sit
+on the large register groups: the queue entries, the merge stage 1 and merged-row
+registers, the due register, the response stages and the counters. Their test enable is
+scan_en, so every gated flop shifts in shift mode.
+
+The clock pins of the SRAMs hang on the register tree about 50 ps earlier than the flops.
+That gives the read path the time back and pays most of the macro's 50 ps hold. At the
+fast corner the offset shrinks to about 30 ps, so the macro inputs still need some hold
+buffers.
+
+Every flop except the two synchronizer flops becomes an SDFHx1 after the floorplan, and
+16 chains are stitched by location after the first global placement, about 1,250 flops
+each, or 5 us per load at the 4.0 ns shift clock. scan_en gets its own buffer tree. The
+scan flop has only the output QN, so each chain inverts at every flop, and the shift
+simulation expects that.
+
+
+Power grid
+----------
+
+M1 and M2 carry the standard cell rails. Straps on M5 and M6 run over the core, with a
+macro grid that reaches down to the macros' M4 supply straps. M7 straps appear only where
+they join M6 to M8. M8 and M9 form a mesh that carries power alone, and the block's
+supply pins are on M9. Signals use M1 to M7.
+
+The static IR drop must stay within 3% of the supply on each rail. It is judged at the
+power of the testbench's workload run plus 1.8 mW per row macro and 1.2 mW per wheel
+macro, that is 57.6 + 9.6 = 67.2 mW for the 40 macros. These macro figures are the
+statement of work's estimates, and they stand in for the typical-only power of the macro
+views.
+
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - clock, func mode
+     - 853.333 ps, setup uncertainty 26 ps, hold 8 ps, 5% OCV on cells and nets
+   * - clock, shift mode
+     - 4.0 ns
+   * - quote ports
+     - 341 ps input and output delay (40% of the period)
+   * - query and response
+     - 384 ps (45%)
+   * - top-of-book
+     - 427 ps (50%)
+   * - register port, tick and scan
+     - 469 ps (55%)
+   * - every port in shift mode
+     - 1.6 ns
+   * - macro read
+     - 240 ps clock to data with the derate, 50 ps setup (estimate)
+   * - SLVT cells
+     - at most 28% of cells, with flops and the clock tree on LVT
+
+The macro read leaves about 853 - 240 + 50 - 26 = 637 ps, less the flop setup and OCV,
+for the parity, expiry, dealer and price checks of merge stage 1 (an estimate). The
+forward reaches the same stage from the merged-row register through one multiplexer.
+Merge stage 2 decides the rank of eight entries across all four slices, about 185 um.
+The response row leaves a bank's merged-row register and reaches the east output
+register in one cycle when the read slot fell at edge 4, over as much as 375 um from the
+far slice of a west bank, with 512 bits abreast. We expect these three paths to set the
+clock.
+
+
+Reference model and directed cases
+----------------------------------
+
+``model/qb_model.py`` models the book at transaction level, with every command finished
+before the next: the book's rules, the wheel, the due register, the top-of-book path
+with its output buffer, update queues and owed map, the sequence numbers, the counters
+and the register map. It has no notion of cycles, so it says nothing about latency,
+urgency or starvation, which the testbench checks at the ports.
+
+``model/make_cases.py`` writes the directed cases in tests/cases, whose format is
+described in tests/cases/README.rst. ``make model`` runs ``model/check_model.py``, which
+checks the model against hand-worked examples and checks that the committed cases equal
+a fresh run of the generator.
+
+The figures in this document come from the plan's cell estimate, the macro views and
+arithmetic on them. Nothing here has yet been synthesized, placed or simulated, and the
+figures will be replaced by those of the runs as they come.
