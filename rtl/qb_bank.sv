@@ -13,7 +13,6 @@ module qb_bank #(
 
   input  logic         in_valid,
   input  logic [95:0]  in_quote,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic         in_pop,
 
   input  logic         qry_valid,
