@@ -19,6 +19,13 @@ module qb_bank_due (
   logic [7:0]   group_clear;
   logic         map_clock;
   logic         due_clk;
+  logic         mark_held;
+  logic         mark;
+
+  // A row that already waits in the scan's working word takes no second mark. Otherwise a
+  // query to a row whose group has moved to the scan would queue a second eviction, and the
+  // urgency rule counts at most one eviction a row.
+  assign mark = query_mark & ~mark_held;
 
   // A query mark wins over the group being moved to the scan at the same edge.
   always_comb begin
@@ -28,14 +35,14 @@ module qb_bank_due (
     if (bucket_merge) begin
       due_next = due_next | bucket_rows;
     end
-    if (query_mark) begin
+    if (mark) begin
       due_next[query_row] = 1'b1;
     end
   end
 
   clock_gate u_due_gate (
     .clk         (clk),
-    .enable      (~srst_n | bucket_merge | query_mark | map_clock),
+    .enable      (~srst_n | bucket_merge | mark | map_clock),
     .test_enable (scan_en),
     .gated_clk   (due_clk)
   );
@@ -54,7 +61,9 @@ module qb_bank_due (
     .rows            (due),
     .reload_edge     (~slot),
     .advance         (evict_issue),
-    .map_set         (bucket_merge | query_mark),
+    .map_set         (bucket_merge | mark),
+    .probe_row       (query_row),
+    .probe_held      (mark_held),
     .map_clock       (map_clock),
     .group_clear     (group_clear),
     .candidate_valid (evict_valid),

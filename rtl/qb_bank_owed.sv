@@ -17,20 +17,25 @@ module qb_bank_owed (
   logic [7:0]   group_clear;
   logic         map_clock;
   logic         owed_clk;
+  logic         owed_held;
+  logic         owe;
 
-  // An owed read that stalls again sets its row anew.
+  // A row still waiting in the scan's working word will be read later anyway. An owed read
+  // that stalls again sets its row anew.
+  assign owe = stall & ~owed_held;
+
   always_comb begin
     for (int group = 0; group < 8; group++) begin
       owed_next[64 * group +: 64] = owed[64 * group +: 64] & ~{64{group_clear[group]}};
     end
-    if (stall) begin
+    if (owe) begin
       owed_next[stall_row] = 1'b1;
     end
   end
 
   clock_gate u_owed_gate (
     .clk         (clk),
-    .enable      (~srst_n | stall | map_clock),
+    .enable      (~srst_n | owe | map_clock),
     .test_enable (scan_en),
     .gated_clk   (owed_clk)
   );
@@ -49,7 +54,9 @@ module qb_bank_owed (
     .rows            (owed),
     .reload_edge     (~slot),
     .advance         (owed_issue),
-    .map_set         (stall),
+    .map_set         (owe),
+    .probe_row       (stall_row),
+    .probe_held      (owed_held),
     .map_clock       (map_clock),
     .group_clear     (group_clear),
     .candidate_valid (owed_valid),

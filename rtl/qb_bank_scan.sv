@@ -3,6 +3,7 @@
 // set row out of the map into the working word (the map clears that group). The candidate
 // is the lowest row of the working word, and consuming it clears its bit there. Rows set
 // in the map meanwhile wait for a later reload, so no row is lost and none is issued twice.
+// probe_held tells whether a row already waits in the working word.
 module qb_bank_scan (
   input  logic         clk,
   input  logic         srst_n,
@@ -10,6 +11,8 @@ module qb_bank_scan (
   input  logic         reload_edge,
   input  logic         advance,
   input  logic         map_set,
+  input  logic [8:0]   probe_row,
+  output logic         probe_held,
   output logic         map_clock,
   output logic [7:0]   group_clear,
   output logic         candidate_valid,
@@ -108,6 +111,7 @@ module qb_bank_scan (
   end
 
   assign candidate_valid = |word;
+  assign probe_held = (word_group == probe_row[8:6]) & word[probe_row[5:0]];
   assign candidate_row = {word_group, word_lowest};
   assign any = candidate_valid | group_any;
 
