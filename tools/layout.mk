@@ -1,0 +1,105 @@
+# Layout of Constance-QB: the OpenROAD flow scripts with flow/config.mk, run by laypnr
+
+LAYOUT_WORK ?= build/flow
+LAYOUT_NETLIST ?= build/synth/constance_qb.v
+LAYOUT_SDC ?= constraints/constance_qb_func.sdc
+LAYOUT_THREADS ?= 4
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+
+LAYOUT_HOME := $(abspath $(LAYOUT_WORK))
+LAYOUT_RESULTS := $(LAYOUT_HOME)/results/asap7/constance_qb/base
+LAYOUT_STAMPS := $(LAYOUT_HOME)/stamps
+LAYOUT_FLOORPLAN := $(LAYOUT_HOME)/floorplan
+LAYOUT_KIT := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(LAYOUT_KIT)/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L SL R,$(LAYOUT_KIT)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(LAYOUT_KIT)/fakeram_256x128.lef $(LAYOUT_KIT)/fakeram7_64x256.lef
+LAYOUT_DEF := $(LAYOUT_RESULTS)/3_place.def
+
+# The flow's own synthesis never runs: the netlist and the SDC are copied in by the refresh
+# below, and -o keeps make from judging any stage by the dates of these files. Their content
+# decides instead, through the stamps.
+LAYOUT_OLD_FILES := $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc \
+  $(LAYOUT_FLOORPLAN)/pins.tcl $(LAYOUT_FLOORPLAN)/macros.tcl \
+  $(abspath flow/tapcell.tcl) $(abspath flow/pdn.tcl)
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(LAYOUT_HOME) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  $(foreach file,$(LAYOUT_OLD_FILES),-o $(file))
+LAYOUT_WRITE_VIEWS = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_views.tcl
+PYTHON ?= python3
+
+# Inputs of each stage beyond the stock scripts; each stage also hashes its own part of flow/config.mk.
+LAYOUT_DESIGN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+LAYOUT_GENERATOR_INPUTS = $(LAYOUT_NETLIST) flow/floorplan.py flow/pin_order.cfg
+LAYOUT_FLOORPLAN_INPUTS = flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl \
+  $(addprefix $(LAYOUT_FLOORPLAN)/,floorplan.mk macros.tcl pins.tcl)
+LAYOUT_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
+LAYOUT_CTS_INPUTS = flow/cts_wires.tcl flow/cts_repair.tcl
+LAYOUT_FINISH_INPUTS = flow/layer_rc.tcl
+
+# stamp NAME, config part, files, action when the hash changes
+define layout_stamp
+	@sha256sum $(3) > $(LAYOUT_STAMPS)/$(1).new
+	@awk 'BEGIN { part = "design" } /^# (design|floorplan|placement|clock tree|routing|finishing)$$/ { part = substr($$0, 3) } \
+	  part == "$(2)"' flow/config.mk | sha256sum >> $(LAYOUT_STAMPS)/$(1).new
+	@if cmp -s $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1); then rm $(LAYOUT_STAMPS)/$(1).new; \
+	else echo "layout: $(1) inputs changed"; $(4) && mv $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1); fi
+endef
+
+.PHONY: layout-refresh floorplan place cts route finish check-floorplan check-floorplan-broken layout-picture
+
+layout-refresh:
+	@test -f $(LAYOUT_NETLIST) || { echo "layout: no netlist $(LAYOUT_NETLIST); run synthesis first"; exit 1; }
+	@test -f $(LAYOUT_SDC) || { echo "layout: no constraints $(LAYOUT_SDC)"; exit 1; }
+	@mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_STAMPS)
+	@test -f $(LAYOUT_RESULTS)/1_2_yosys.v || rm -f $(LAYOUT_STAMPS)/design
+	@test -f $(LAYOUT_FLOORPLAN)/floorplan.mk || rm -f $(LAYOUT_STAMPS)/generator
+	$(call layout_stamp,design,design,$(LAYOUT_DESIGN_INPUTS),\
+	  cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v && cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc && \
+	  rm -f $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_RESULTS)/1_synth.sdc)
+	$(call layout_stamp,generator,none,$(LAYOUT_GENERATOR_INPUTS),\
+	  $(PYTHON) flow/floorplan.py --netlist $(LAYOUT_NETLIST) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	    --pin-order flow/pin_order.cfg --out $(LAYOUT_FLOORPLAN))
+	$(call layout_stamp,floorplan,floorplan,$(LAYOUT_FLOORPLAN_INPUTS),rm -f $(LAYOUT_RESULTS)/2_*)
+	$(call layout_stamp,place,placement,$(LAYOUT_PLACE_INPUTS),rm -f $(LAYOUT_RESULTS)/3_*)
+	$(call layout_stamp,cts,clock tree,$(LAYOUT_CTS_INPUTS),rm -f $(LAYOUT_RESULTS)/4_*)
+	$(call layout_stamp,route,routing,/dev/null,rm -f $(LAYOUT_RESULTS)/5_*)
+	$(call layout_stamp,finish,finishing,$(LAYOUT_FINISH_INPUTS),rm -f $(LAYOUT_RESULTS)/6_*)
+
+# stages, each with a DEF and a netlist of its database
+floorplan place cts route: layout-refresh
+	$(LAYOUT_FLOW) $@
+	@set -e; for stage in 2_floorplan 3_place 4_cts 5_route; do \
+	  odb=$(LAYOUT_RESULTS)/$$stage.odb; def=$(LAYOUT_RESULTS)/$$stage.def; \
+	  if [ -f $$odb ] && { [ ! $$def -nt $$odb ] || [ flow/write_views.tcl -nt $$def ]; }; then \
+	    ODB_FILE=$$odb DEF_FILE=$$def VERILOG_FILE=$(LAYOUT_RESULTS)/$$stage.v $(LAYOUT_WRITE_VIEWS); fi; \
+	done
+
+finish: layout-refresh
+	$(LAYOUT_FLOW) finish
+
+LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --floorplan-def $(LAYOUT_RESULTS)/2_floorplan.def \
+  --config flow/config.mk --area $(LAYOUT_FLOORPLAN)/floorplan.mk $(addprefix --lef ,$(LAYOUT_LEFS))
+
+check-floorplan: place
+	$(LAYOUT_CHECK) --placed-def $(LAYOUT_DEF)
+
+# The check must fail on a layout that misses its targets: here the first mirrored row macro is
+# turned back to R0, the keep-out loses its placement blockage and scan_in[3] is cut from its chain.
+check-floorplan-broken: place
+	@mkdir -p $(LAYOUT_HOME)/broken
+	sed -e '/u_bank0.u_row_s0_d0.u_macro fakeram_256x128/s/) FN ;/) N ;/' -e '/^ *- PLACEMENT RECT/d' \
+	  -e 's/^\( *- scan_in\[3\] ( PIN scan_in\[3\] )\) ( [^ ]* [^ ]* )/\1/' \
+	  $(LAYOUT_DEF) > $(LAYOUT_HOME)/broken/3_place.def
+	@$(LAYOUT_CHECK) --placed-def $(LAYOUT_HOME)/broken/3_place.def > $(LAYOUT_HOME)/broken/check.log; \
+	  status=$$?; cat $(LAYOUT_HOME)/broken/check.log; \
+	  test $$status -eq 1 && grep -q "^FAIL  macro orientation" $(LAYOUT_HOME)/broken/check.log && \
+	  grep -q "^FAIL  keep-out placement blockage" $(LAYOUT_HOME)/broken/check.log && \
+	  grep -q "^FAIL  scan chains" $(LAYOUT_HOME)/broken/check.log && echo "check-floorplan fails on the broken layout, as it must"
+
+layout-picture: place
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_PICTURE=$(LAYOUT_HOME)/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
