@@ -20,7 +20,7 @@ bench:
 
 # the test command: model, bench and mutants
 test: model
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_test
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_test
 
 # constraints and taps on the placed database
 early: place
