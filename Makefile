@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 8
 include tools/synth.mk
 include tools/layout.mk
 
-.PHONY: model bench test early check-slack equiv-placed ci signoff
+.PHONY: model bench test early check-slack equiv-placed ci signoff readme-picture
 
 # reference model and its cases
 model:
@@ -41,3 +41,7 @@ ci: test synth place check-floorplan early check-slack equiv-placed layout-pictu
 # whole sign-off on the finished layout
 signoff: finish
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+# the small picture at the head of the README, from the latest layout picture
+readme-picture: layout-picture
+	convert $(LAYOUT_HOME)/layout.png -resize 640x -colors 32 runs/layout.png

@@ -47,13 +47,19 @@ queue, its 24-bit tick count and its sequence number.
 **Timing wheel.** Each bank's wheel is two 64x256 macros. Bucket b is word b of both
 macros, and row r owns bit r[7:0] of the macro that r[8] selects. An insert sets its
 row's bit in bucket expiry[5:0] by a read in its read slot and a write in the write slot
-of the same frame, so the next frame already reads the new word and the wheel needs no
-forward. The wheel bit is set for every quote with size not 0, even one that is then
+of the next frame (edge R+3), because every macro input, the write data included, comes
+from a register. The plan wrote the word in the same frame, which left no cycle to
+register the new word. An insert in the next frame that reads the same word therefore
+takes the pending write data in place of the macro's word, and a bucket read that would
+meet a pending write to its word waits one frame. The wheel bit is set for every quote with size not 0, even one that is then
 dropped as worst, because the rank is known only two cycles after the wheel read. Such a
 bit, and the bit of an entry that was later replaced, only causes an eviction that finds
 nothing. When the count changes, the bucket read loads both words of the new current
 bucket into the due register (merged with any rows still due) and writes them back as
-zero. The due register then issues one eviction per set bit, lowest row first.
+zero. The due register then issues one eviction per set bit, lowest row first within
+each group of 64 rows. A row marked by a query while its group is already in the scan
+takes no second mark, so every row is evicted at most once for each bucket, which the
+urgency rule counts on.
 
 **Response path.** The east input register takes the query and passes it to the bank of
 its tier, whose query register takes the next read slot. The compacted answer appears
@@ -96,12 +102,12 @@ row operation's read slot reads the row macros.
        bucket read, the wheel macro read
    * - R+1
      - merge stage 1: per entry the parity check, the expiry check, the dealer match and
-       the price compare with the quote, and the wheel write
+       the price compare with the quote, and the wheel's new word into its write register
    * - R+2
      - merge stage 2: rank, shift, drop beyond ENTRIES and compaction into the
        merged-row register, while the next frame's macro read takes place
    * - R+3
-     - row write-back (write slot of the next frame), the best compare with the update
+     - row and wheel write-back (write slot of the next frame), the best compare with the update
        into the update queue (or the owed map when the queue is full), and the event
        pulses to the register block
    * - R+4
@@ -182,7 +188,7 @@ cycle 7.
    * - row macro read, wheel read
      - 3
      - 4
-   * - merge stage 1, wheel write
+   * - merge stage 1
      - 4
      - 5
    * - merged-row register

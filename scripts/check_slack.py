@@ -35,7 +35,7 @@ def main():
 
     try:
         text = open(args.report).read()
-        wns = read_figure(text, "wns max")
+        wns = read_figure(text, "worst slack max")
         tns = read_figure(text, "tns max")
     except (OSError, ValueError) as error:
         print(f"check_slack: FAIL, cannot read {args.report}: {error}")

@@ -1,0 +1,63 @@
+Constance-QB integration notes
+==============================
+
+Constance-QB is one of the four request-for-quote book slices of the trading chip. It is a
+flat ASAP7 block with one clock, ``clk`` at 853.333 ps, and an active-low asynchronous
+reset, ``rst_n``. This page is for the chip team that places the block. The behaviour at
+the ports is in the interface specification (interface.rst).
+
+Placement on the chip
+---------------------
+
+The quote decoders abut the west edge, the query, response and top-of-book logic sits to
+the east, and the time base, register bus and scan access come in from the south. The
+pin order is ``flow/pin_order.cfg``, and ``flow/floorplan.py`` turns it into pin
+placement. The chip's process monitor needs the 24 x 24 um area centered at 40% of the
+block's width from the west edge and half its height. The block keeps that area free of
+cells and macros and of routing on M1 to M4, so the monitor's own wiring can use those
+layers there.
+
+Signals use M1 to M7. M8 and M9 carry only the block's power mesh, and its supply pins are
+on M9. The grid was planned for a static drop of at most 3% per rail inside the block.
+The chip's own drop adds to it, so the chip's budget must leave room for the block's.
+
+Clock, reset and modes
+----------------------
+
+==========  ======================================================================
+Item        What the block expects
+==========  ======================================================================
+clk         one clock, 853.333 ps in function (func mode), 4.0 ns in scan shift
+            (shift mode); the chip's BUFx4-class driver
+rst_n       asynchronous assertion; it must reach the block within one clock period.
+            It is synchronized inside, and every ready, valid and reg_ack output falls
+            as soon as rst_n falls
+scan_en     held at 0 in func and at 1 in shift
+tick        one-cycle strobe, synchronous to clk, at least 4,096 cycles apart
+==========  ======================================================================
+
+After reset the block clears its rows for about 260 cycles with every ready low. The
+register port answers during that time, so ``STATUS.clear_done`` can be polled.
+
+Port budgets
+------------
+
+The budgets below are the outside delays that the block was closed against, counted
+from the block's mean register clock arrival.
+
+===========================  ===========  ================
+Ports                        Delay (ps)   Load
+===========================  ===========  ================
+quote*                       341          4 fF
+query_*, resp_*              384          4 fF
+tob_*                        427          8 fF
+reg_*, tick, scan_*          469          4 fF
+every port in shift mode     1600         as in func
+===========================  ===========  ================
+
+Views
+-----
+
+The placed database and its netlist are built by ``make place``. The hand-off views
+(GDS, LEF, Liberty per corner, netlist, SPEF and SDC) are built once the block is routed.
+They are not available yet.

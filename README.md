@@ -1,0 +1,80 @@
+# Constance-QB
+
+Constance-QB is the request-for-quote book slice of an FX and credit trading ASIC. It keeps
+the eight best dealer quotes for each of 256 instruments, both sides and four size tiers,
+takes quotes on four 96-bit west ports, answers a 16-bit query with the whole sorted row
+exactly 7 cycles later and sends a top-of-book update east whenever a row's best quote
+changes. Quotes leave the book when they expire, through a timing wheel in each bank. The
+block is flat, in ASAP7, with one clock at 1171.875 MHz (853.333 ps), about 75,000 cells
+and 40 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst), and everything seen
+at the ports and registers is in [doc/interface.rst](doc/interface.rst).
+
+![Placed layout](runs/layout.png)
+
+The design is **not signed off**. The flow has reached placement; the clock tree, routing
+and the GDS come next, and the open items stand in [signoff/pending](signoff/pending).
+
+## Targets and results
+
+| Target | Specification | Result | Commit, run |
+|---|---|---|---|
+| Sustained quotes per 1,000 cycles | at least 1,000 | 1,000 | c2b2eab, run 4 (bench workload) |
+| Query to response, worst bank | at most 7 cycles | 7 (all four banks) | c2b2eab, run 4 (bench latency) |
+| Quote to top-of-book, worst tier | at most 9 cycles | 8 | c2b2eab, run 4 (bench latency) |
+| Cells (synthesized) | planned 85,000, at most 170,000 | 74,546 at ENTRIES 8, 40 macros | c2b2eab, run 4 |
+| Setup slack, func, SS, placed | within about 5% of the period (-43 ps) | +28.3 ps (estimate: typical-only SRAM views) | c2b2eab, run 4 |
+| Utilization after the scan swap | 62% | 62.04% | c2b2eab, run 4 |
+| Outline | 1.4:1 | core 399.4 x 285.1 um | c2b2eab, run 4 |
+| SLVT share | at most 28% of cells | 10.9% of placed cells | c2b2eab, run 4 |
+| Coverage (lines, branches) | 90% | passes | c2b2eab, run 4 |
+| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control draw passes | 8c0ca19, run 5 |
+| Equivalence of the placed netlist with the RTL | proved | proved | c2b2eab, run 4 |
+| Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run yet | |
+
+Runs and their records are in [runs/](runs/runs.rst).
+
+## Building and testing
+
+The project needs the installed `signoff` command (the project's sign-off), the four
+implementation tools described in [tools/README.rst](tools/README.rst), the OpenROAD flow
+scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and Python 3.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the reference model's checks, the testbench with coverage and mutants through
+`signoff run signoff/constance_qb.toml --only lock,design,bench,coverage,mutants`,
+synthesis, the full-size flow through placement, the floorplan and scan check, the early
+sign-off run on the placed design, the placed-slack check, the equivalence proof of the
+placed netlist against the RTL and the layout picture.
+
+| Target | What it does |
+|---|---|
+| `make model` | reference model checks and the directed cases in tests/cases/ |
+| `make bench` | the twelve testbench runs on the RTL, as sign-off runs them |
+| `make synth` | synthesis to `build/synth/constance_qb.v` |
+| `make floorplan`, `place`, `cts`, `route`, `finish` | the layout stages, each redone only when its inputs change |
+| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and layers |
+| `make equiv` | equivalence of a netlist with the RTL |
+| `make signoff` | the whole sign-off on the finished layout |
+
+`build/` is meant to be a link to a folder outside the checkout (for example under
+`/var/cache`), so that every run starts from committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| sim/ | our simulation models of the two SRAM macros |
+| tb/ | the self-checking testbench |
+| model/ | the Python reference model and its case generator |
+| tests/cases/ | directed cases written by the model |
+| constraints/ | SDC for the func and shift modes |
+| flow/ | floorplan generator, layout settings and hooks |
+| tools/ | everything that names the implementation tools |
+| scripts/ | the project's own checks and the picture script |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| doc/ | specification, interface, design review and integration notes |
+| runs/ | run table and records |
