@@ -36,8 +36,9 @@ scan_en     held at 0 in func and at 1 in shift
 tick        one-cycle strobe, synchronous to clk, at least 4,096 cycles apart
 ==========  ======================================================================
 
-After reset the block clears its rows for about 260 cycles with every ready low. The
-register port answers during that time, so ``STATUS.clear_done`` can be polled.
+After reset the block clears its rows with every ready low. Counting the first clock
+edge that samples rst_n high as edge 0, the readies rise in cycle 259. The register port
+answers during the clear, so ``STATUS.clear_done`` can be polled.
 
 Port budgets
 ------------

@@ -545,11 +545,11 @@ When rst_n rises, the synchronizer releases the reset at the second clock edge. 
 bank then writes zero to all 512 rows and to its 64 wheel buckets, one address per
 cycle in every macro of the bank at once, which takes 256 cycles. All four banks run
 this row clear together. Until it has finished, every quote ready and query_ready,
-resp_valid and tob_valid stay low. STATUS.clear_done is set when it finishes, and the
-readies rise at the same time. About 258 cycles pass from the first clock edge that
-samples rst_n high to the first ready, but the testbench should wait for the readies or
-for clear_done rather than count cycles. The register port is served throughout the row
-clear, so clear_done can be polled.
+resp_valid and tob_valid stay low. Take edge 0 as the first rising edge of clk that
+samples rst_n high, and cycle n as the period that starts at edge n. Every quote ready
+and query_ready then rise together in cycle 259, after every reset. A STATUS read taken
+in cycle 257 or later returns clear_done 1, and one taken earlier returns 0. The
+register port is served throughout the row clear, so clear_done can be polled.
 
 The first cycle in which a ready is high is an ordinary cycle. A quote or a query
 transferred in it is served like any other, and a query then reads an empty row, all

@@ -299,8 +299,10 @@ valid bit.
 Take edge 0 as the first edge that samples rst_n high. srst_n rises after edge 1, and
 from edge 2 every bank writes zero to one address of all eight row macros per cycle
 (addresses 0 to 255, so both depths of all slices at once) and to one wheel word in each
-wheel macro while the address is below 64. The last write is at edge 257, clear_done
-loads at edge 258 and the readies rise in cycle 258. The register port answers from
+wheel macro while the address is below 64. The last write is at edge 257. A STATUS
+read taken in cycle 257 or later sees clear_done, and the readies rise together in
+cycle 259, one cycle later than the banks' own clear_done, because each unit registers
+it once more before it gates a ready. The register port answers from
 edge 2 on, so STATUS.clear_done can be polled during the clear. The memories start
 unknown in simulation, and the clear is what makes them zero.
 
