@@ -18,3 +18,22 @@ only makes evictions that find nothing. The parity run injects into one bank, an
 reset run waits for the readies instead of checking their exact cycle, which is why the
 cause bit and the synchronizer edge survive. The item stays in signoff/pending until the
 bench catches them.
+
+The bench then gained an exact check of the cycle in which the readies rise after reset
+(cycle 259), parity injection into each of the four banks with the cause and every
+bank's counter checked, and ticks 8 cycles apart in the tick sweep. The same check on the
+working tree of commit 54eaf7a (run 6, 6.5 minutes at 6 cores) passed both draws:
+
+=======================  ==========  ==========
+Draw                     run 5       run 6
+=======================  ==========  ==========
+all modules (bar 26)     24 of 30    27 of 30
+control logic (bar 14)   passed      20 of 20
+=======================  ==========  ==========
+
+The three survivors are not visible at the ports. The accepted-quote counter of port 2
+clocked on the other edge counts half a cycle early, and the specification does not say
+in which cycle a counter includes an event. Bank 1's bid-side wheel macro clocked on the
+other edge reads and writes half a cycle early, which only timing can show. The lost
+reset of bank 3's ``s1_wheel_bucket`` clears itself two cycles after the reset ends,
+during the row clear.

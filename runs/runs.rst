@@ -17,4 +17,4 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 Runs 2 and 3 used the netlist of run 1. The overflow of run 3 is from a global-route
 trial on the placed design. Run 4 is ``make ci`` on a clean clone of c2b2eab with an empty
 HOME, and its area is the cell area right after the scan swap. Bench and sign-off check
-runs are recorded in 003_bench_urgency.rst and 004_mutants.rst (run 5).
+runs are recorded in 003_bench_urgency.rst and 004_mutants.rst (runs 5 and 6).

@@ -11,8 +11,8 @@ at the ports and registers is in [doc/interface.rst](doc/interface.rst).
 
 ![Placed layout](runs/layout.png)
 
-The design is **not signed off**. The flow has reached placement; the clock tree, routing
-and the GDS come next, and the open items stand in [signoff/pending](signoff/pending).
+The design is **not signed off**. The flow has reached placement; the clock tree, routing,
+the GDS and the whole sign-off run come next.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ and the GDS come next, and the open items stand in [signoff/pending](signoff/pen
 | Outline | 1.4:1 | core 399.4 x 285.1 um | c2b2eab, run 4 |
 | SLVT share | at most 28% of cells | 10.9% of placed cells | c2b2eab, run 4 |
 | Coverage (lines, branches) | 90% | passes | c2b2eab, run 4 |
-| Mutants caught | 26 of 30, 14 of 20 | 24 of 30 (open), control draw passes | 8c0ca19, run 5 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 54eaf7a, run 6 |
 | Equivalence of the placed netlist with the RTL | proved | proved | c2b2eab, run 4 |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run yet | |
 
