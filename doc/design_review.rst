@@ -180,3 +180,37 @@ Second review of the plan
        update is queued, and sequence numbers are given at the queue, so each tier's
        stream has no gaps.
      - +test=backlog and +test=tob_stall
+
+
+Changes since the reviews
+-------------------------
+
+Two changes to the bank were made after both reviews. They have not yet had a review of
+their own, which the next architecture review must cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan writes the wheel word in the write slot of the same frame as its read,
+       which leaves no cycle to register the new word in front of the macro.
+     - minor
+     - The wheel writes in the next frame's write slot. An insert that reads the same
+       word in that frame takes the pending write data, and a bucket read that would
+       meet the pending write waits one frame.
+     - +test=tick_sweep and +test=urgency
+   * - 2
+     - Queries after a tick find expired entries and mark their rows due again while
+       the rows' group already waits in the eviction scan. The group is reloaded and
+       evicted twice, and under a query flood the last rows of a full bucket miss the
+       next tick (two late buckets).
+     - serious
+     - A query mark, and an owed-map stall alike, is dropped while the row already waits
+       in the scan's working word, so a row is evicted at most once for each bucket.
+     - +test=urgency
