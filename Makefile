@@ -7,6 +7,8 @@ SIGNOFF_JOBS ?= 8
 
 include tools/synth.mk
 include tools/layout.mk
+include scripts/scripts.mk
+include tools/sim.mk
 
 .PHONY: model bench test early check-slack equiv-placed ci signoff readme-picture
 

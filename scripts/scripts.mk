@@ -1,0 +1,43 @@
+# SLVT share and query latency checks, included by the top Makefile
+
+PYTHON ?= python3
+
+.PHONY: slvt-share slvt-share-broken latency-figures latency-figures-broken
+
+# SLVT share of the latest layout, or of the synthesized netlist before there is one
+SLVT_RESULTS = build/flow/results/asap7/constance_qb/base
+SLVT_INPUT ?= $(firstword $(wildcard $(addprefix $(SLVT_RESULTS)/,6_final.def 5_route.def 4_cts.def 3_place.def)) \
+  build/synth/constance_qb.v)
+SLVT_BROKEN_DIR = build/scripts/slvt_share_broken
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(SLVT_INPUT)
+
+# The check must fail on a copy in which every LVT inverter and buffer is turned into SLVT
+slvt-share-broken:
+	@mkdir -p $(SLVT_BROKEN_DIR)
+	sed -E 's/\b((INV|BUF)x[0-9a-z]+)_ASAP7_75t_L\b/\1_ASAP7_75t_SL/g' $(SLVT_INPUT) > $(SLVT_BROKEN_DIR)/$(notdir $(SLVT_INPUT))
+	@! $(PYTHON) scripts/slvt_share.py $(SLVT_BROKEN_DIR)/$(notdir $(SLVT_INPUT)) || \
+	  { echo "slvt-share-broken: the check passed on the copy"; exit 1; }
+	@echo "slvt-share fails on the copy with SLVT inverters and buffers, as it must"
+
+# Query latency of each bank from the bench figures of the newest sign-off run, or of LATENCY_REPORT
+LATENCY_REPORT ?=
+LATENCY_BROKEN_DIR = build/scripts/latency_broken
+
+latency-figures:
+	$(PYTHON) scripts/latency_figures.py $(LATENCY_REPORT)
+
+# The check must fail on a copy of a bench report with bank 2 one cycle late and bank 3's figures gone
+LATENCY_BROKEN_SOURCE ?= $(or $(LATENCY_REPORT),build/signoff_bench/report.json)
+
+latency-figures-broken:
+	@test -f $(LATENCY_BROKEN_SOURCE) || { echo "latency-figures-broken: no report $(LATENCY_BROKEN_SOURCE)"; exit 1; }
+	@mkdir -p $(LATENCY_BROKEN_DIR)
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+	  figures.update({name: 8.0 for name in figures if "query_latency_bank2" in name}); \
+	  [figures.pop(name) for name in list(figures) if "query_latency_bank3" in name]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(LATENCY_BROKEN_SOURCE) $(LATENCY_BROKEN_DIR)/report.json
+	@! $(PYTHON) scripts/latency_figures.py $(LATENCY_BROKEN_DIR)/report.json || \
+	  { echo "latency-figures-broken: the check passed on the copy"; exit 1; }
+	@echo "latency-figures fails on the copy with a late and a missing bank, as it must"
