@@ -1,0 +1,126 @@
+# Scan shift and four-state simulation (poppy) and the clock report (laypnr), included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+SIM_THREADS ?= 4
+SIM_RUN = poppy sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SIM_MACROS = sim/fakeram_256x128.sv sim/fakeram7_64x256.sv
+SIM_RESULTS = build/flow/results/asap7/constance_qb/base
+
+# Run-time copies of the kit's cell models. The kit models RVT only, so each copy takes the names of
+# one flavor. Flop and latch outputs get 10 ps, so that in a netlist without delays no flop or macro
+# sees a value launched at the same edge, whatever the number of clock buffers in front of it.
+SIM_KIT_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+SIM_CELL_DIR = build/scripts/cells
+SIM_CELLS = $(SIM_CELL_DIR)/asap7sc7p5t_L.v $(SIM_CELL_DIR)/asap7sc7p5t_SL.v
+
+.PHONY: scan-shift scan-shift-broken xcheck xcheck-broken clock-report clock-report-broken
+
+$(SIM_CELL_DIR)/asap7sc7p5t_%.v: $(SIM_KIT_CELLS) tools/sim.mk
+	@test -n "$(SIM_KIT_CELLS)" || { echo "sim: no cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #(0.01) (\2, \3);/' $(SIM_KIT_CELLS) > $@.part
+	mv $@.part $@
+
+# Scan shift through all 16 chains with scan_en held at 1
+SCAN_NETLIST ?= $(SIM_RESULTS)/3_place.v
+SCAN_DIR ?= build/scripts/scan_shift
+
+scan-shift: $(SIM_CELLS)
+	@test -f $(SCAN_NETLIST) || { echo "SCAN SHIFT FAIL: no netlist $(SCAN_NETLIST)"; exit 1; }
+	rm -rf $(SCAN_DIR)
+	$(PYTHON) scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) \
+	  $(addprefix --library ,$(SIM_CELLS) $(SIM_MACROS)) --out $(SCAN_DIR)
+	$(SIM_RUN) --top scan_shift_tb scripts/scan_shift_tb.sv $(SIM_CELLS) $(SIM_MACROS) $(SCAN_NETLIST) \
+	  +pattern=$(SCAN_DIR)/pattern.mem +dump=$(SCAN_DIR)/scan_out.txt +cycles=$$(cat $(SCAN_DIR)/cycles) \
+	  > $(SCAN_DIR)/sim.log 2>&1 || { tail -n 20 $(SCAN_DIR)/sim.log; echo "SCAN SHIFT FAIL: the simulation failed"; exit 1; }
+	$(PYTHON) scripts/scan_shift.py compare --out $(SCAN_DIR) --dump $(SCAN_DIR)/scan_out.txt
+
+# The check must fail on broken chains: in copies of the netlist the first scan flop's SI is tied
+# low (cut), the first two scan flops trade their SI nets (swap), and the first scan flop loses its
+# clock, which leaves the chain whole and can only be seen in the simulation.
+SCAN_BROKEN_DIR = build/scripts/scan_shift_broken
+SCAN_FLOP_PIN = (SDFHx\d_ASAP7_75t_\w+\s[^;]*?\.
+
+scan-shift-broken: $(SIM_CELLS)
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift-broken: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_BROKEN_DIR)
+	perl -0pe 's/$(SCAN_FLOP_PIN)SI\()[^)]*/$${1}1\x27b0/' $(SCAN_NETLIST) > $(SCAN_BROKEN_DIR)/cut.v
+	perl -0pe 's/$(SCAN_FLOP_PIN)SI\()([^)]*)(.*?)$(SCAN_FLOP_PIN)SI\()([^)]*)/$$1$$5$$3$$4$$2/s' \
+	  $(SCAN_NETLIST) > $(SCAN_BROKEN_DIR)/swap.v
+	perl -0pe 's/$(SCAN_FLOP_PIN)CLK\()[^)]*/$${1}1\x27b0/' $(SCAN_NETLIST) > $(SCAN_BROKEN_DIR)/clock.v
+	@set -e; for fault in cut swap clock; do \
+	  ! cmp -s $(SCAN_NETLIST) $(SCAN_BROKEN_DIR)/$$fault.v || { echo "scan-shift-broken: $$fault changed nothing"; exit 1; }; \
+	  status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_NETLIST=$(SCAN_BROKEN_DIR)/$$fault.v \
+	    SCAN_DIR=$(SCAN_BROKEN_DIR)/$$fault > $(SCAN_BROKEN_DIR)/$$fault.log 2>&1 || status=$$?; \
+	  grep -E "^(SCAN SHIFT FAIL| +[0-9]+ .*FAIL)" $(SCAN_BROKEN_DIR)/$$fault.log; \
+	  test $$status -ne 0 && grep -q "^SCAN SHIFT FAIL" $(SCAN_BROKEN_DIR)/$$fault.log || \
+	    { echo "scan-shift-broken: the check passed on the $$fault netlist"; exit 1; }; \
+	done
+	@echo "scan-shift fails on the cut, swapped and unclocked chains, as it must"
+
+# Four-state reset check of the RTL, or of XCHECK_NETLIST when given
+XCHECK_NETLIST ?=
+XCHECK_RTL ?= $(SIM_RTL_FILES)
+XCHECK_DIR ?= build/scripts/xcheck
+XCHECK_CYCLES ?= 700
+XCHECK_DESIGN = $(if $(XCHECK_NETLIST),$(SIM_CELLS) $(XCHECK_NETLIST),$(firstword $(SIM_CELLS)) $(XCHECK_RTL))
+
+xcheck: $(SIM_CELLS)
+	@test -n "$(XCHECK_RTL)" || { echo "XCHECK FAIL: no RTL files in design.json"; exit 1; }
+	@test -z "$(XCHECK_NETLIST)" || test -f "$(XCHECK_NETLIST)" || { echo "XCHECK FAIL: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	$(SIM_RUN) --top xcheck_tb tests/xcheck/xcheck_tb.sv $(SIM_MACROS) $(XCHECK_DESIGN) +cycles=$(XCHECK_CYCLES) \
+	  > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
+	  grep "^XCHECK" $(XCHECK_DIR)/xcheck.log | head -n 11; \
+	  if [ $$status -ne 0 ] || ! grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log; then \
+	    tail -n 5 $(XCHECK_DIR)/xcheck.log; echo "xcheck: FAILED ($(or $(XCHECK_NETLIST),RTL), simulator exit $$status)"; exit 1; fi
+
+# The check must fail on an RTL copy whose port queue count keeps no reset
+XCHECK_BROKEN_DIR = build/scripts/xcheck_broken
+
+xcheck-broken: $(SIM_CELLS)
+	@mkdir -p $(XCHECK_BROKEN_DIR)
+	sed "/^ *count <= '0;/d" rtl/qb_port_queue.sv > $(XCHECK_BROKEN_DIR)/qb_port_queue.sv
+	@! cmp -s rtl/qb_port_queue.sv $(XCHECK_BROKEN_DIR)/qb_port_queue.sv || { echo "xcheck-broken: the reset line is gone"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck XCHECK_NETLIST= XCHECK_DIR=$(XCHECK_BROKEN_DIR) \
+	  XCHECK_RTL="$(subst rtl/qb_port_queue.sv,$(XCHECK_BROKEN_DIR)/qb_port_queue.sv,$(SIM_RTL_FILES))" \
+	  > $(XCHECK_BROKEN_DIR)/make.log 2>&1 || status=$$?; grep "^XCHECK ERROR" $(XCHECK_BROKEN_DIR)/make.log | head -n 2; \
+	  grep "^XCHECK FAIL" $(XCHECK_BROKEN_DIR)/make.log; \
+	  test $$status -ne 0 && grep -q "^XCHECK FAIL" $(XCHECK_BROKEN_DIR)/make.log || \
+	    { echo "xcheck-broken: the check passed on the broken RTL"; exit 1; }
+	@echo "xcheck fails on the port queue without its count reset, as it must"
+
+# Clock arrival and utilization of the clock tree database
+CLOCK_DB ?= $(SIM_RESULTS)/4_cts.odb
+CLOCK_SDC ?= constraints/constance_qb_func.sdc
+CLOCK_DIR ?= build/scripts/clock_report
+
+clock-report:
+	@test -f $(CLOCK_DB) || { echo "CLOCK REPORT FAIL: no database $(CLOCK_DB)"; exit 1; }
+	@mkdir -p $(CLOCK_DIR)
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  laypnr -exit -no_init -threads $(SIM_THREADS) scripts/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1; \
+	  status=$$?; grep -E "^FIGURE|ERROR|^Error" $(CLOCK_DIR)/clock_report.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^clock report: figures read" $(CLOCK_DIR)/clock_report.log; then \
+	    echo "CLOCK REPORT FAIL: $(CLOCK_DB) (see $(CLOCK_DIR)/clock_report.log)"; exit 1; fi; \
+	  echo "clock report: figures of $(CLOCK_DB) in $(CLOCK_DIR)/clock_report.log"
+
+# The report must fail on a missing database and on a copy with one SRAM clock pin left open
+CLOCK_BROKEN_DIR = build/scripts/clock_report_broken
+
+clock-report-broken:
+	@test -f $(CLOCK_DB) || { echo "clock-report-broken: no database $(CLOCK_DB)"; exit 1; }
+	@mkdir -p $(CLOCK_BROKEN_DIR)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_BROKEN_DB=$(CLOCK_BROKEN_DIR)/4_cts.odb \
+	  laypnr -exit -no_init -threads $(SIM_THREADS) scripts/clock_report_broken.tcl > $(CLOCK_BROKEN_DIR)/break.log 2>&1 \
+	  || { tail -n 5 $(CLOCK_BROKEN_DIR)/break.log; exit 1; }
+	@set -e; for database in $(CLOCK_BROKEN_DIR)/missing.odb $(CLOCK_BROKEN_DIR)/4_cts.odb; do \
+	  status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_DB=$$database CLOCK_DIR=$(CLOCK_BROKEN_DIR) \
+	    > $(CLOCK_BROKEN_DIR)/report.log 2>&1 || status=$$?; grep -E "ERROR|FAIL" $(CLOCK_BROKEN_DIR)/report.log; \
+	  test $$status -ne 0 && grep -q "^CLOCK REPORT FAIL" $(CLOCK_BROKEN_DIR)/report.log || \
+	    { echo "clock-report-broken: the report passed on $$database"; exit 1; }; \
+	done
+	@echo "clock-report fails on a missing database and on an open SRAM clock, as it must"
