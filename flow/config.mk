@@ -44,10 +44,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # clock tree
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_wires.tcl
+# One tree from clk in BUFx12f. The SRAM clocks are taken off before it is built and hung on it
+# after, SRAM_CLOCK_LEAD ps ahead of the registers' mean arrival at the fast corner, where their
+# inputs need 50 ps of hold. Their write paths have over 200 ps of setup slack to give.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_LEAD = 50
+export SRAM_CLOCK_CORNER = fast
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_HOP = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+export TREE_SDC_FILE = $(SDC_FILE)
+
+# Hold is repaired on estimates; 10 ps of margin left a 4 ps miss at an SRAM input once extracted.
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+# Signals stay on M2 to M7 (the specification's top layer), and clocks on M5 and up, as their
+# estimate assumes. The technology LEF has no antenna rules, so there is nothing to repair.
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

@@ -1,9 +1,21 @@
-# Port budgets count from the built tree's mean arrival, so the constraints are read again
-# with the tree in place before setup and hold repair.
-set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
-set_dont_use $::env(DONT_USE_CELLS)
+# Scan order, SRAM clocks and timing repair on the built tree
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/scan_reorder.tcl
 estimate_parasitics -placement
+
+# Port budgets count from the built tree's mean arrival, so the constraints are read again with
+# the tree in place, once to place the SRAM clocks and once more for the repair.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+source $flow_dir/sram_clocks.tcl
+read_sdc $::env(TREE_SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
 detailed_placement
 utl::info FLW 931 "Placement violations after repair [check_placement -verbose]."

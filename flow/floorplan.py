@@ -143,7 +143,7 @@ def scan_twin(master):
     return f"{edge}x{match.group(3)}_ASAP7_75t_{match.group(4)}"
 
 
-# geometry helpers
+# geometry
 
 def snap(value, grid, offset=0, direction=0):
     steps = (value - offset) / grid
