@@ -37,8 +37,9 @@ LAYOUT_GENERATOR_INPUTS = $(LAYOUT_NETLIST) flow/floorplan.py flow/pin_order.cfg
 LAYOUT_FLOORPLAN_INPUTS = flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl \
   $(addprefix $(LAYOUT_FLOORPLAN)/,floorplan.mk macros.tcl pins.tcl)
 LAYOUT_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
-LAYOUT_CTS_INPUTS = flow/cts_wires.tcl flow/cts_repair.tcl
-LAYOUT_FINISH_INPUTS = flow/layer_rc.tcl
+LAYOUT_CTS_INPUTS = flow/cts_prepare.tcl flow/scan_reorder.tcl flow/sram_clocks.tcl flow/cts_repair.tcl
+LAYOUT_ROUTE_INPUTS = flow/global_route_layers.tcl
+LAYOUT_FINISH_INPUTS = flow/layer_rc.tcl flow/gds_pins.py
 
 # stamp NAME, config part, files, action when the hash changes
 define layout_stamp
@@ -49,7 +50,7 @@ define layout_stamp
 	else echo "layout: $(1) inputs changed"; $(4) && mv $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1); fi
 endef
 
-.PHONY: layout-refresh floorplan place cts route finish check-floorplan check-floorplan-broken layout-picture
+.PHONY: layout-refresh floorplan place cts global-route route finish layout-times layout-slack check-floorplan check-floorplan-broken layout-picture
 
 layout-refresh:
 	@test -f $(LAYOUT_NETLIST) || { echo "layout: no netlist $(LAYOUT_NETLIST); run synthesis first"; exit 1; }
@@ -66,7 +67,7 @@ layout-refresh:
 	$(call layout_stamp,floorplan,floorplan,$(LAYOUT_FLOORPLAN_INPUTS),rm -f $(LAYOUT_RESULTS)/2_*)
 	$(call layout_stamp,place,placement,$(LAYOUT_PLACE_INPUTS),rm -f $(LAYOUT_RESULTS)/3_*)
 	$(call layout_stamp,cts,clock tree,$(LAYOUT_CTS_INPUTS),rm -f $(LAYOUT_RESULTS)/4_*)
-	$(call layout_stamp,route,routing,/dev/null,rm -f $(LAYOUT_RESULTS)/5_*)
+	$(call layout_stamp,route,routing,$(LAYOUT_ROUTE_INPUTS),rm -f $(LAYOUT_RESULTS)/5_*)
 	$(call layout_stamp,finish,finishing,$(LAYOUT_FINISH_INPUTS),rm -f $(LAYOUT_RESULTS)/6_*)
 
 # stages, each with a DEF and a netlist of its database
@@ -78,8 +79,33 @@ floorplan place cts route: layout-refresh
 	    ODB_FILE=$$odb DEF_FILE=$$def VERILOG_FILE=$(LAYOUT_RESULTS)/$$stage.v $(LAYOUT_WRITE_VIEWS); fi; \
 	done
 
+# global routes alone, to judge overflow and timing before detailed routing
+global-route: layout-refresh
+	$(LAYOUT_FLOW) grt
+	@odb=$(LAYOUT_RESULTS)/5_1_grt.odb; def=$(LAYOUT_RESULTS)/5_1_grt.def; \
+	  if [ ! $$def -nt $$odb ] || [ flow/write_views.tcl -nt $$def ]; then \
+	    ODB_FILE=$$odb DEF_FILE=$$def VERILOG_FILE=$(LAYOUT_RESULTS)/5_1_grt.v $(LAYOUT_WRITE_VIEWS); fi
+
+# The GDS merge leaves the top's pins on their pin datatype alone: flow/gds_pins.py copies them
+# onto the metal and checks that the routing's vias came through.
 finish: layout-refresh
 	$(LAYOUT_FLOW) finish
+	@gds=$(LAYOUT_RESULTS)/6_final.gds; if [ ! $$gds.pins -nt $$gds ] || [ flow/gds_pins.py -nt $$gds.pins ]; then \
+	  $(PYTHON) flow/gds_pins.py $$gds --top constance_qb && touch $$gds.pins; fi
+
+# wall time of each step of the last run
+layout-times:
+	@$(LAYOUT_FLOW) elapsed
+
+# worst slack at each corner after the tree, global routing and the finish, with the worst paths
+LAYOUT_LOGS := $(LAYOUT_HOME)/logs/asap7/constance_qb/base
+layout-slack:
+	@set -e; for stage in 4_cts 5_1_grt 6_final; do \
+	  if [ -f $(LAYOUT_RESULTS)/$$stage.odb ]; then \
+	    SLACK_STAGE=$$stage $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/stage_slack.tcl) RUN_LOG_NAME_STEM=slack_$$stage > /dev/null; \
+	    grep "^slack" $(LAYOUT_LOGS)/slack_$$stage.log; cp $(LAYOUT_LOGS)/slack_$$stage.log $(LAYOUT_HOME)/worst_paths_$$stage.log; \
+	  fi; \
+	done
 
 LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --floorplan-def $(LAYOUT_RESULTS)/2_floorplan.def \
   --config flow/config.mk --area $(LAYOUT_FLOORPLAN)/floorplan.mk $(addprefix --lef ,$(LAYOUT_LEFS))
@@ -100,6 +126,10 @@ check-floorplan-broken: place
 	  grep -q "^FAIL  keep-out placement blockage" $(LAYOUT_HOME)/broken/check.log && \
 	  grep -q "^FAIL  scan chains" $(LAYOUT_HOME)/broken/check.log && echo "check-floorplan fails on the broken layout, as it must"
 
+# picture of the latest stage's DEF
 layout-picture: place
-	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_PICTURE=$(LAYOUT_HOME)/layout.png \
+	@def=$(LAYOUT_DEF); for stage in 6_final 5_route 4_cts; do \
+	    if [ $(LAYOUT_RESULTS)/$$stage.def -nt $(LAYOUT_RESULTS)/3_place.odb ]; then def=$(LAYOUT_RESULTS)/$$stage.def; break; fi; \
+	  done; echo "layout: picture of $$def"; \
+	  LAYOUT_DEF=$$def LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_PICTURE=$(LAYOUT_HOME)/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
