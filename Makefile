@@ -10,7 +10,7 @@ include tools/layout.mk
 include scripts/scripts.mk
 include tools/sim.mk
 
-.PHONY: model bench test early check-slack equiv-placed ci signoff readme-picture
+.PHONY: model bench test early check-slack equiv-placed check-route equiv-final own-checks ci signoff readme-picture
 
 # reference model and its cases
 model:
@@ -37,12 +37,33 @@ check-slack: place
 equiv-placed: place
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(LAYOUT_RESULTS)/3_place.v EQ_SCAN=1
 
-# everything CI runs, in order
-ci: test synth place check-floorplan early check-slack equiv-placed layout-picture
+# router DRC markers and the finished layout's slack against the pending list
+check-route: finish
+	$(MAKE) --no-print-directory layout-slack | grep "^slack 6_final" > $(LAYOUT_HOME)/final_slack.log
+	$(PYTHON) scripts/check_route.py --drc $(LAYOUT_HOME)/reports/asap7/constance_qb/base/5_route_drc.rpt \
+	  --slack $(LAYOUT_HOME)/final_slack.log --pending signoff/pending
 
-# whole sign-off on the finished layout
+# the final netlist against the RTL
+equiv-final: finish
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(LAYOUT_RESULTS)/6_final.v EQ_SCAN=1
+
+# everything CI runs, in order
+ci: test synth place check-floorplan early check-slack equiv-placed route finish check-route equiv-final layout-picture
+
+# the project's own checks on the finished layout
+own-checks: finish
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(LAYOUT_RESULTS)/6_final.v XCHECK_DIR=build/scripts/xcheck_final
+	$(MAKE) --no-print-directory slvt-share SLVT_INPUT=$(LAYOUT_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(LAYOUT_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan
+
+# whole sign-off on the finished layout, then the project's own checks
 signoff: finish
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory latency-figures LATENCY_REPORT=build/signoff/constance_qb/report.json
+	$(MAKE) --no-print-directory own-checks
 
 # the small picture at the head of the README, from the latest layout picture
 readme-picture: layout-picture
