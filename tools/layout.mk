@@ -3,7 +3,7 @@
 LAYOUT_WORK ?= build/flow
 LAYOUT_NETLIST ?= build/synth/constance_qb.v
 LAYOUT_SDC ?= constraints/constance_qb_func.sdc
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 FLOW_HOME ?= /opt/orfs/flow
 
