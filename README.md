@@ -9,10 +9,12 @@ block is flat, in ASAP7, with one clock at 1171.875 MHz (853.333 ps), about 75,0
 and 40 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst), and everything seen
 at the ports and registers is in [doc/interface.rst](doc/interface.rst).
 
-![Placed layout](runs/layout.png)
+![Finished layout](runs/layout.png)
 
-The design is **not signed off**. The flow has reached placement; the clock tree, routing,
-the GDS and the whole sign-off run come next.
+The design is **not signed off**. The flow reaches a routed, filled GDS, and the first
+whole sign-off run passed every check but two, which stand in
+[signoff/pending](signoff/pending): quote0_valid has no port buffer, and one quote-port
+path misses setup at the slow corner by 0.45 ps. The RTL is not frozen yet.
 
 ## Targets and results
 
@@ -29,7 +31,13 @@ the GDS and the whole sign-off run come next.
 | Coverage (lines, branches) | 90% | passes | c2b2eab, run 4 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 54eaf7a, run 6 |
 | Equivalence of the placed netlist with the RTL | proved | proved | c2b2eab, run 4 |
-| Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run yet | |
+| Setup slack after routing, func, SS | at least 0 | -0.45 ps on 1 of 47,034 endpoints (open; estimate) | 236f7c4, run 10 |
+| Hold slack after routing, FF | at least 0 | +9.3 ps (estimate) | 236f7c4, run 10 |
+| Router DRC markers | none | 0 | 236f7c4, run 9 |
+| Static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.24% (estimate) | 236f7c4, run 10 |
+| Power, workload, TT | | 227 mW (estimate) | 236f7c4, run 10 |
+| DRC, LVS, equivalence, gate simulation | pass | pass | 236f7c4, run 10 |
+| Port buffers | a buffer at every switching port | quote0_valid has none (open) | 236f7c4, run 10 |
 
 Runs and their records are in [runs/](runs/runs.rst).
 
@@ -47,7 +55,9 @@ It runs the reference model's checks, the testbench with coverage and mutants th
 `signoff run signoff/constance_qb.toml --only lock,design,bench,coverage,mutants`,
 synthesis, the full-size flow through placement, the floorplan and scan check, the early
 sign-off run on the placed design, the placed-slack check, the equivalence proof of the
-placed netlist against the RTL and the layout picture.
+placed netlist, the flow on through detailed routing and the GDS, the check of router DRC
+markers and routed slack, the equivalence proof of the final netlist and the layout
+picture.
 
 | Target | What it does |
 |---|---|
@@ -57,7 +67,7 @@ placed netlist against the RTL and the layout picture.
 | `make floorplan`, `place`, `cts`, `route`, `finish` | the layout stages, each redone only when its inputs change |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and layers |
 | `make equiv` | equivalence of a netlist with the RTL |
-| `make signoff` | the whole sign-off on the finished layout |
+| `make signoff` | the whole sign-off on the finished layout, then the project's own checks (scan shift, four-state reset check, SLVT share, clock report, query latency per bank) |
 
 `build/` is meant to be a link to a folder outside the checkout (for example under
 `/var/cache`), so that every run starts from committed files.
