@@ -38,7 +38,7 @@ LAYOUT_FLOORPLAN_INPUTS = flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl \
   $(addprefix $(LAYOUT_FLOORPLAN)/,floorplan.mk macros.tcl pins.tcl)
 LAYOUT_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
 LAYOUT_CTS_INPUTS = flow/cts_prepare.tcl flow/scan_reorder.tcl flow/sram_clocks.tcl flow/cts_repair.tcl
-LAYOUT_ROUTE_INPUTS = flow/global_route_layers.tcl
+LAYOUT_ROUTE_INPUTS = flow/global_route_layers.tcl flow/route_eco.tcl
 LAYOUT_FINISH_INPUTS = flow/layer_rc.tcl flow/gds_pins.py
 
 # stamp NAME, config part, files, action when the hash changes
