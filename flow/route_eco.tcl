@@ -1,0 +1,217 @@
+# ECO on the detailed-routed database, ahead of fill (the detailed-route step's last hook).
+#
+# Two things are mended here, on the routed layout, because mending them earlier moved the whole
+# design (runs/007):
+# - a switching port must meet a buffer, not logic. The placement repair rebuilds logic cones and
+#   may fold a port buffer into a gate; every port that meets logic gets its buffer back here;
+# - the last setup paths. The flow's extraction reads up to about 8 ps more optimistic than the
+#   sign-off extraction on the quote-port paths, so setup is held here to ECO_SETUP_MARGIN ps on
+#   the extracted parasitics. The worst of them end at the crossbar's arbiter and grant flops,
+#   whose own paths out have 80 to 400 ps to spare: such a flop gets its clock one buffer later
+#   (useful skew), if its paths out keep four times that buffer's delay and its hold at the fast
+#   corner (scan input included) keeps that delay and ECO_SKEW_HOLD ps more. The rest is left to
+#   setup repair.
+# Only new and changed cells move; the wires of the nets that touch them are destroyed and routed
+# again, incrementally. The database before the ECO is kept as 5_2_route_pre_eco.odb, so that the
+# ECO can be run again on its own.
+
+proc eco_env { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } { return $::env($name) }
+  return $default
+}
+
+set eco_setup_margin [eco_env ECO_SETUP_MARGIN 16]
+set eco_port_buffer [eco_env ECO_PORT_BUFFER BUFx4_ASAP7_75t_L]
+set eco_skew_buffer [eco_env ECO_SKEW_BUFFER BUFx12f_ASAP7_75t_L]
+set eco_skew_delay [eco_env ECO_SKEW_DELAY 20]
+set eco_skew_hold [eco_env ECO_SKEW_HOLD 0]
+set eco_dir [file dirname [file normalize [info script]]]
+set eco_block [ord::get_db_block]
+
+if { [eco_env ECO_SAVE_PRE 1] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+}
+
+# Parasitics of the routed layout, read for each corner
+proc eco_extract { name } {
+  if { ![info exists ::eco_rcx_corner] } {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_rcx_corner X
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  foreach corner {slow fast} {
+    utl::info FLW 940 "ECO $name: $corner setup [format %.2f [sta::worst_slack -max -corner $corner]] ps,\
+      hold [format %.2f [sta::worst_slack -min -corner $corner]] ps"
+  }
+}
+
+# Placement of every cell before the ECO, to find what changed after it
+proc eco_snapshot { block } {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    set loc [$inst getLocation]
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Ports that meet logic: an input whose net reaches anything but buffers or inverters, an output
+# driven by anything but one. The clock port feeds the tree and is left alone.
+proc eco_unbuffered_ports { block } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+    if { [lsearch -exact $clock_ports [$bterm getName]] >= 0 } { continue }
+    set direction [$bterm getIoType]
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$master isFiller] || [$master getType] eq "CORE_WELLTAP" } { continue }
+      set is_buffer [regexp {^(BUF|INV)} [$master getName]]
+      if { $direction eq "INPUT" && [$iterm isInputSignal] && !$is_buffer } { set logic 1 }
+      if { $direction eq "OUTPUT" && [$iterm isOutputSignal] && !$is_buffer } { set logic 1 }
+    }
+    if { $logic } { lappend ports $bterm }
+  }
+  return $ports
+}
+
+# Flops worth a later clock: setup below the margin at the slow corner, paths out with room for
+# the delay, and hold at the fast corner with room for it. Returns a dict clock net -> CLK pins.
+proc eco_skew_candidates { block margin delay hold_room } {
+  set chosen [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell eq "" } { continue }
+    set inst [$block findInst [get_full_name $cell]]
+    if { $inst eq "NULL" || [[$inst getMaster] getType] ne "CORE" } { continue }
+    set clock_iterm [$inst findITerm CLK]
+    if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" } { continue }
+    set name [get_full_name $cell]
+    set out [find_timing_paths -from $cell -path_delay max -corner slow]
+    set out_slack [expr { $out eq "" ? 1e9 : [get_property $out slack] }]
+    set data_pins [get_pins -of_objects $cell -filter "direction==input"]
+    set hold [find_timing_paths -to $data_pins -path_delay min -corner fast]
+    set hold_slack [expr { $hold eq "" ? 1e9 : [get_property $hold slack] }]
+    set ok [expr { $out_slack > 4 * $delay && $hold_slack > $delay + $hold_room }]
+    utl::info FLW 945 "ECO skew: $name setup [format %.2f [get_property $path slack]], out\
+      [format %.2f $out_slack], hold [format %.2f $hold_slack]: [expr { $ok ? {later clock} : {left} }]."
+    if { $ok } {
+      dict lappend chosen [[$clock_iterm getNet] getName] "$name/CLK"
+    }
+  }
+  return $chosen
+}
+
+eco_extract 5_2_route_pre_eco
+set eco_before [eco_snapshot $eco_block]
+
+# Routing layers as the global route had them
+source $eco_dir/global_route_layers.tcl
+global_route -start_incremental
+
+set eco_skew [eco_skew_candidates $eco_block $eco_setup_margin $eco_skew_delay $eco_skew_hold]
+set eco_skew_count 0
+dict for {clock_net pins} $eco_skew {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set iterm [$eco_block findITerm $pin]
+    set loc [[$iterm getInst] getLocation]
+    set x [expr { $x + [lindex $loc 0] }]
+    set y [expr { $y + [lindex $loc 1] }]
+  }
+  set units [$eco_block getDbUnitsPerMicron]
+  set x [expr { $x / [llength $pins] / $units }]
+  set y [expr { $y / [llength $pins] / $units }]
+  incr eco_skew_count
+  utl::info FLW 946 "ECO skew: [llength $pins] clock pins of $clock_net one buffer later, at $x $y."
+  insert_buffer -buffer_cell $eco_skew_buffer -net $clock_net -load_pins [get_pins $pins] \
+    -location [list $x $y] -buffer_name eco_skew_buf_$eco_skew_count -net_name eco_skew_net_$eco_skew_count
+}
+
+set eco_ports [eco_unbuffered_ports $eco_block]
+utl::info FLW 941 "ECO: [llength $eco_ports] ports meet logic with no buffer."
+foreach bterm $eco_ports {
+  set name [$bterm getName]
+  set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$eco_block getDbUnitsPerMicron] }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$eco_block getDbUnitsPerMicron] }]
+  utl::info FLW 942 "ECO: port buffer on $name ([$bterm getIoType]) at $x $y."
+  insert_buffer -buffer_cell $eco_port_buffer -net [[$bterm getNet] getName] \
+    -location [list $x $y] -buffer_name eco_port_buf_$safe -net_name eco_port_net_$safe
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
+# Hold is repaired only where it fails: padding near-misses here would cost setup
+if { [sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0 } {
+  repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
+}
+
+# Legalize only new and changed cells
+set eco_locked {}
+foreach inst [$eco_block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $eco_before $name] } { continue }
+  set loc [$inst getLocation]
+  set now [list [[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+  if { $now eq [dict get $eco_before $name] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend eco_locked $inst
+  }
+}
+detailed_placement
+foreach inst $eco_locked { $inst setPlacementStatus PLACED }
+utl::info FLW 943 "ECO placement violations: [check_placement -verbose]."
+
+# Nets whose pins were added, moved or changed lose their wires and are routed again
+set eco_changed 0
+set eco_nets [dict create]
+foreach inst [$eco_block getInsts] {
+  set name [$inst getName]
+  set loc [$inst getLocation]
+  set now [list [[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+  if { [dict exists $eco_before $name] && $now eq [dict get $eco_before $name] } { continue }
+  incr eco_changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } { dict set eco_nets [$net getName] $net }
+  }
+}
+foreach bterm $eco_ports { dict set eco_nets [[$bterm getNet] getName] [$bterm getNet] }
+set eco_removed 0
+dict for {name inst_state} $eco_before {
+  if { [$eco_block findInst $name] eq "NULL" } { incr eco_removed }
+}
+set eco_wires 0
+dict for {name net} $eco_nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } { odb::dbWire_destroy $wire; incr eco_wires }
+}
+utl::info FLW 944 "ECO: $eco_changed new or changed cells, $eco_removed removed, $eco_wires nets to route again."
+
+global_route -end_incremental
+
+if { ![info exists ::all_args] } {
+  set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+}
+detailed_route {*}$::all_args
+
+eco_extract 5_2_route_eco
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
