@@ -542,5 +542,37 @@ checks the model against hand-worked examples and checks that the committed case
 a fresh run of the generator.
 
 The figures in this document come from the plan's cell estimate, the macro views and
-arithmetic on them. Nothing here has yet been synthesized, placed or simulated, and the
-figures will be replaced by those of the runs as they come.
+arithmetic on them, except where a run is named. The measured figures are in the runs
+table (runs/runs.rst) and the README.
+
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 8c0ca19, the last commit that changed rtl/.
+It passes the testbench, the reference model's cases, coverage and the mutant bars, and
+its synthesized, placed and routed netlists are proved equivalent to it.
+
+The outline is fixed from the synthesized netlist at 62% starting utilization, with flops
+counted at the scan flop's area, and 1.4 to 1 (record 008 in runs/):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 403.812
+     - 289.440
+     - 116,879
+   * - Core (2.16 um inside the die)
+     - 399.492
+     - 285.120
+     - 113,903
+
+The die area joins the specification's limits as a goal in the sign-off configuration:
+die_area_um2 at most 116,880. After freeze, an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.
