@@ -50,7 +50,7 @@ define layout_stamp
 	else echo "layout: $(1) inputs changed"; $(4) && mv $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1); fi
 endef
 
-.PHONY: layout-refresh floorplan place cts global-route route finish layout-times layout-slack check-floorplan check-floorplan-broken layout-picture
+.PHONY: layout-refresh floorplan place cts global-route route finish views layout-times layout-slack check-floorplan check-floorplan-broken layout-picture
 
 layout-refresh:
 	@test -f $(LAYOUT_NETLIST) || { echo "layout: no netlist $(LAYOUT_NETLIST); run synthesis first"; exit 1; }
@@ -92,6 +92,25 @@ finish: layout-refresh
 	$(LAYOUT_FLOW) finish
 	@gds=$(LAYOUT_RESULTS)/6_final.gds; if [ ! $$gds.pins -nt $$gds ] || [ flow/gds_pins.py -nt $$gds.pins ]; then \
 	  $(PYTHON) flow/gds_pins.py $$gds --top constance_qb && touch $$gds.pins; fi
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of both
+# modes. Each corner's Liberty is written in a session of its own.
+VIEW_DIR := $(abspath build/views)
+views: finish
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(LAYOUT_SDC) > $(LAYOUT_RESULTS)/views.sdc
+	@set -e; for corner in slow fast; do \
+	  VIEW_SDC=views.sdc VIEW_DIR=$(VIEW_DIR) $(LAYOUT_FLOW) CORNERS=$$corner run \
+	    RUN_SCRIPT=$(abspath flow/hand_off_views.tcl) RUN_LOG_NAME_STEM=views_$$corner > /dev/null; \
+	  grep "FLW-0950" $(LAYOUT_LOGS)/views_$$corner.log; \
+	  test -s $(VIEW_DIR)/constance_qb_$$corner.lib; \
+	done
+	test -s $(VIEW_DIR)/constance_qb.lef
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEW_DIR)/constance_qb.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEW_DIR)/constance_qb.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEW_DIR)/constance_qb.spef
+	cp constraints/constance_qb_func.sdc constraints/constance_qb_shift.sdc $(VIEW_DIR)/
+	@ls -l $(VIEW_DIR)
 
 # wall time of each step of the last run
 layout-times:
