@@ -59,6 +59,27 @@ every port in shift mode     1600         as in func
 Views
 -----
 
-The placed database and its netlist are built by ``make place``. The hand-off views
-(GDS, LEF, Liberty per corner, netlist, SPEF and SDC) are built once the block is routed.
-They are not available yet.
+``make views`` builds the hand-off views from the finished layout into build/views:
+
+=============================  ==========================================================
+File                           Content
+=============================  ==========================================================
+constance_qb.gds               the filled layout with its pins on the metal
+constance_qb.lef               abstract, every occupied layer blocked over the die
+constance_qb_slow.lib          timing model at the slow corner (SS)
+constance_qb_fast.lib          timing model at the fast corner (FF)
+constance_qb.v                 final netlist, without tap and filler cells
+constance_qb.spef              parasitics from the flow's own extraction
+constance_qb_func.sdc          constraints of func mode
+constance_qb_shift.sdc         constraints of shift mode
+=============================  ==========================================================
+
+Each timing model is written in a session with only its own corner loaded, and from the
+block's constraints without their port drivers, since a model would count the driving cell
+into every arc. The models therefore ask for what the chip's own drivers must give. With an
+ideal driver, the west quote inputs need up to 4.1 ps more hold at the fast corner than a
+zero input delay gives (quote0_data[69] into its port queue). With the BUFx2 driver that the
+port budgets assume, the block meets hold with 9.5 ps to spare. Both SDC files source the
+sign-off helper for at_mean_arrival, which the chip's timing must also provide, or replace
+by the block's mean register clock arrival. The SRAM timing views are typical only, so
+every arc through a macro is an estimate.

@@ -67,6 +67,7 @@ picture.
 | `make floorplan`, `place`, `cts`, `route`, `finish` | the layout stages, each redone only when its inputs change |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and layers |
 | `make equiv` | equivalence of a netlist with the RTL |
+| `make views` | the hand-off views in build/views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and both modes' SDC |
 | `make signoff` | the whole sign-off on the finished layout, then the project's own checks (scan shift, four-state reset check, SLVT share, clock report, query latency per bank) |
 
 `build/` is meant to be a link to a folder outside the checkout (for example under
