@@ -56,8 +56,8 @@ It runs the reference model's checks, the testbench with coverage and mutants th
 synthesis, the full-size flow through placement, the floorplan and scan check, the early
 sign-off run on the placed design, the placed-slack check, the equivalence proof of the
 placed netlist, the flow on through detailed routing and the GDS, the check of router DRC
-markers and routed slack, the equivalence proof of the final netlist and the layout
-picture.
+markers and routed slack, the equivalence proof of the final netlist, the hand-off views
+and the layout picture.
 
 | Target | What it does |
 |---|---|
