@@ -520,7 +520,9 @@ are ignored, and unmapped addresses read 0.
 
 Here p is 0 to 3 and b is the tier, 0 to 3. Counters are 32 bits wide and wrap. Once the
 block is quiet, the inserts and withdrawals of the four banks add up to the quotes
-accepted minus the quotes rejected on the four ports.
+accepted minus the quotes rejected on the four ports. A read of port p's accepted or
+rejected counter taken in cycle n counts the quotes that port p transferred up to cycle
+n-2. A quote transferred in cycle n-1 or n is not included, and the next read includes it.
 
 **Parity error injection.** While inject_arm is set, the next row that bank inject_bank
 writes back gets the parity bit of its entry 0 inverted, and inject_arm then clears. Every

@@ -37,3 +37,17 @@ in which cycle a counter includes an event. Bank 1's bid-side wheel macro clocke
 other edge reads and writes half a cycle early, which only timing can show. The lost
 reset of bank 3's ``s1_wheel_bucket`` clears itself two cycles after the reset ends,
 during the row clear.
+
+The accepted-quote counter of port 2 clocked on the other edge is now caught by the
+exact-cycle counter check of the cases run. The interface specification (Register port)
+now says that a read of a port counter taken in cycle n counts the quotes transferred up
+to cycle n-2, and the run reads each port's accepted and rejected counter with one quote
+transferred two, one and zero cycles before the read is taken. The read one cycle after
+the transfer is the one that tells the mutant apart, since the early counter already
+includes that quote. With the RTL of commit 91bd552 and the new check, the bench was built
+with Verilator on the design's file list with copies of the counter in place of the
+originals. With only port 2's accepted counter on the inverted clock, the cases run failed
+with one error (count 20, expected 19) and the other eleven runs passed. With every event
+counter on the inverted clock, the cases run failed on both counters of all four ports.
+``signoff run --only lock,design,bench`` on the unchanged RTL passed all 15 bench items,
+with 2.1 s of simulation for the twelve runs. The mutant check itself was not run again.
