@@ -50,4 +50,9 @@ originals. With only port 2's accepted counter on the inverted clock, the cases 
 with one error (count 20, expected 19) and the other eleven runs passed. With every event
 counter on the inverted clock, the cases run failed on both counters of all four ports.
 ``signoff run --only lock,design,bench`` on the unchanged RTL passed all 15 bench items,
-with 2.1 s of simulation for the twelve runs. The mutant check itself was not run again.
+with 2.1 s of simulation for the twelve runs.
+
+``make test`` on commit 27bea9c, with the new check (4 cores, 9 minutes for the mutants),
+then passed both draws, with 28 of 30 caught over all modules and 20 of 20 in control
+logic. The two survivors left are bank 1's wheel macro clocked on the other edge and the
+lost reset of bank 3's ``s1_wheel_bucket``, as above.
