@@ -45,7 +45,7 @@ proc eco_extract { name } {
     read_spef -corner $corner $spef
   }
   foreach corner {slow fast} {
-    utl::info FLW 940 "ECO $name: $corner setup [format %.2f [sta::worst_slack -max -corner $corner]] ps,\
+    utl::info FLW 970 "ECO $name: $corner setup [format %.2f [sta::worst_slack -max -corner $corner]] ps,\
       hold [format %.2f [sta::worst_slack -min -corner $corner]] ps"
   }
 }
@@ -106,7 +106,7 @@ proc eco_skew_candidates { block margin delay hold_room } {
     set hold [find_timing_paths -to $data_pins -path_delay min -corner fast]
     set hold_slack [expr { $hold eq "" ? 1e9 : [get_property $hold slack] }]
     set ok [expr { $out_slack > 4 * $delay && $hold_slack > $delay + $hold_room }]
-    utl::info FLW 945 "ECO skew: $name setup [format %.2f [get_property $path slack]], out\
+    utl::info FLW 975 "ECO skew: $name setup [format %.2f [get_property $path slack]], out\
       [format %.2f $out_slack], hold [format %.2f $hold_slack]: [expr { $ok ? {later clock} : {left} }]."
     if { $ok } {
       dict lappend chosen [[$clock_iterm getNet] getName] "$name/CLK"
@@ -137,20 +137,20 @@ dict for {clock_net pins} $eco_skew {
   set x [expr { $x / [llength $pins] / $units }]
   set y [expr { $y / [llength $pins] / $units }]
   incr eco_skew_count
-  utl::info FLW 946 "ECO skew: [llength $pins] clock pins of $clock_net one buffer later, at $x $y."
+  utl::info FLW 976 "ECO skew: [llength $pins] clock pins of $clock_net one buffer later, at $x $y."
   insert_buffer -buffer_cell $eco_skew_buffer -net $clock_net -load_pins [get_pins $pins] \
     -location [list $x $y] -buffer_name eco_skew_buf_$eco_skew_count -net_name eco_skew_net_$eco_skew_count
 }
 
 set eco_ports [eco_unbuffered_ports $eco_block]
-utl::info FLW 941 "ECO: [llength $eco_ports] ports meet logic with no buffer."
+utl::info FLW 971 "ECO: [llength $eco_ports] ports meet logic with no buffer."
 foreach bterm $eco_ports {
   set name [$bterm getName]
   set safe [regsub -all {[^A-Za-z0-9_]} $name _]
   set box [$bterm getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$eco_block getDbUnitsPerMicron] }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$eco_block getDbUnitsPerMicron] }]
-  utl::info FLW 942 "ECO: port buffer on $name ([$bterm getIoType]) at $x $y."
+  utl::info FLW 972 "ECO: port buffer on $name ([$bterm getIoType]) at $x $y."
   insert_buffer -buffer_cell $eco_port_buffer -net [[$bterm getNet] getName] \
     -location [list $x $y] -buffer_name eco_port_buf_$safe -net_name eco_port_net_$safe
 }
@@ -176,7 +176,7 @@ foreach inst [$eco_block getInsts] {
 }
 detailed_placement
 foreach inst $eco_locked { $inst setPlacementStatus PLACED }
-utl::info FLW 943 "ECO placement violations: [check_placement -verbose]."
+utl::info FLW 973 "ECO placement violations: [check_placement -verbose]."
 
 # Nets whose pins were added, moved or changed lose their wires and are routed again
 set eco_changed 0
@@ -202,7 +202,7 @@ dict for {name net} $eco_nets {
   set wire [$net getWire]
   if { $wire ne "NULL" } { odb::dbWire_destroy $wire; incr eco_wires }
 }
-utl::info FLW 944 "ECO: $eco_changed new or changed cells, $eco_removed removed, $eco_wires nets to route again."
+utl::info FLW 974 "ECO: $eco_changed new or changed cells, $eco_removed removed, $eco_wires nets to route again."
 
 global_route -end_incremental
 
