@@ -11,10 +11,20 @@ at the ports and registers is in [doc/interface.rst](doc/interface.rst).
 
 ![Finished layout](runs/layout.png)
 
-The design is **not signed off**. The flow reaches a routed, filled GDS, and the first
-whole sign-off run passed every check but two, which stand in
-[signoff/pending](signoff/pending): quote0_valid has no port buffer, and one quote-port
-path misses setup at the slow corner by 0.45 ps. The RTL is not frozen yet.
+The whole sign-off run on commit fec2c74 (run 12, on the layout of the flow of commit
+0476bc2) ended in **SIGNOFF PASS**, in both modes at SS, TT and FF
+([runs/009_second_signoff.rst](runs/009_second_signoff.rst)). The flow reaches a routed,
+filled GDS, with a scripted ECO on the routed database that buffers the one port whose
+buffer the placement repair had folded into logic and clocks seven crossbar flops one
+buffer later. The RTL is frozen at commit 8c0ca19 (plan, RTL freeze), on a die of
+403.812 x 289.440 um.
+
+What that run leaves open or unchecked: every slack, power and drop figure rests on the
+SRAMs' typical-only views and is an estimate; the DRC deck ran on a sample of 238 of the
+die's 1,189 windows; the SRAM clocks lead the registers by 24.6 ps at FF and 70.5 ps at SS
+where the plan asks for about 50 ps (listed in [signoff/pending](signoff/pending)). The
+commits after fec2c74 (a stronger bench, the hand-off views, new ECO message numbers)
+passed `make ci` but have not had a whole sign-off run of their own.
 
 ## Targets and results
 
@@ -27,17 +37,19 @@ path misses setup at the slow corner by 0.45 ps. The RTL is not frozen yet.
 | Setup slack, func, SS, placed | within about 5% of the period (-43 ps) | +28.3 ps (estimate: typical-only SRAM views) | c2b2eab, run 4 |
 | Utilization after the scan swap | 62% | 62.04% | c2b2eab, run 4 |
 | Outline | 1.4:1 | core 399.4 x 285.1 um | c2b2eab, run 4 |
-| SLVT share | at most 28% of cells | 10.9% of placed cells | c2b2eab, run 4 |
-| Coverage (lines, branches) | 90% | passes | c2b2eab, run 4 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 54eaf7a, run 6 |
+| SLVT share | at most 28% of cells | 13.86% of the final layout's cells | 0476bc2, run 11 |
+| Coverage (lines, branches) | 90% | 100%, 100% | fec2c74, run 12 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 27bea9c, `make test` (runs/004) |
 | Equivalence of the placed netlist with the RTL | proved | proved | c2b2eab, run 4 |
-| Setup slack after routing, func, SS | at least 0 | -0.45 ps on 1 of 47,034 endpoints (open; estimate) | 236f7c4, run 10 |
-| Hold slack after routing, FF | at least 0 | +9.3 ps (estimate) | 236f7c4, run 10 |
-| Router DRC markers | none | 0 | 236f7c4, run 9 |
-| Static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.24% (estimate) | 236f7c4, run 10 |
-| Power, workload, TT | | 227 mW (estimate) | 236f7c4, run 10 |
-| DRC, LVS, equivalence, gate simulation | pass | pass | 236f7c4, run 10 |
-| Port buffers | a buffer at every switching port | quote0_valid has none (open) | 236f7c4, run 10 |
+| Setup slack after routing, func, SS | at least 0 | +9.5 ps (estimate) | 0476bc2, run 12 |
+| Hold slack after routing, FF | at least 0 | +10.4 ps (estimate) | 0476bc2, run 12 |
+| Router DRC markers | none | 0 | 0476bc2, run 11 |
+| Static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.24% (estimate) | 0476bc2, run 12 |
+| Power, workload, TT | | 227.3 mW, 199.3 of it in the macros (estimate) | 0476bc2, run 12 |
+| DRC, LVS, equivalence, gate simulation | pass | pass | 0476bc2, run 12 |
+| Port buffers | a buffer at every switching port | every port | 0476bc2, run 12 |
+| Die area (RTL freeze outline) | at most 116,880 um2 | 116,879 um2 | fec2c74, run 12 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS | fec2c74 (flow of 0476bc2), run 12 |
 
 Runs and their records are in [runs/](runs/runs.rst).
 
