@@ -79,7 +79,8 @@ block's constraints without their port drivers, since a model would count the dr
 into every arc. The models therefore ask for what the chip's own drivers must give. With an
 ideal driver, the west quote inputs need up to 4.1 ps more hold at the fast corner than a
 zero input delay gives (quote0_data[69] into its port queue). With the BUFx2 driver that the
-port budgets assume, the block meets hold with 9.5 ps to spare. Both SDC files source the
+port budgets assume, the block meets hold with 10.4 ps to spare at FF in the whole
+sign-off run of record 009. Both SDC files source the
 sign-off helper for at_mean_arrival, which the chip's timing must also provide, or replace
 by the block's mean register clock arrival. The SRAM timing views are typical only, so
 every arc through a macro is an estimate.
