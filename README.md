@@ -19,12 +19,14 @@ buffer the placement repair had folded into logic and clocks seven crossbar flop
 buffer later. The RTL is frozen at commit 8c0ca19 (plan, RTL freeze), on a die of
 403.812 x 289.440 um.
 
-What that run leaves open or unchecked: every slack, power and drop figure rests on the
-SRAMs' typical-only views and is an estimate; the DRC deck ran on a sample of 238 of the
-die's 1,189 windows; the SRAM clocks lead the registers by 24.6 ps at FF and 70.5 ps at SS
-where the plan asks for about 50 ps (listed in [signoff/pending](signoff/pending)). The
-commits after fec2c74 (a stronger bench, the hand-off views, new ECO message numbers)
-passed `make ci` but have not had a whole sign-off run of their own.
+That run leaves these open or unchecked:
+
+- Every slack, power and drop figure rests on the SRAMs' typical-only views and is an estimate.
+- The DRC deck ran on a sample of 238 of the die's 1,189 windows.
+- The SRAM clocks lead the registers by 24.6 ps at FF and 70.5 ps at SS, where the plan asks
+  for about 50 ps. This is listed in [signoff/pending](signoff/pending).
+- The commits after fec2c74 (a stronger bench, the hand-off views and new ECO message
+  numbers) passed `make ci` but have not had a whole sign-off run of their own.
 
 ## Targets and results
 
