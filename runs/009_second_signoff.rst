@@ -84,4 +84,6 @@ Commits after fec2c74 add the counter check to the bench, the hand-off views and
 target, and new numbers for the ECO's messages. The whole sign-off was not run again on
 them. ``make ci`` on a clean clone of c7a09d3 with an empty HOME (run 13) passed in 26
 minutes and reproduced run 11's ECO and routed slack exactly, and ``make finish
-check-route`` on commit 8b564a8 gave the same slack and no router DRC marker.
+check-route`` on commit 8b564a8 gave the same slack and no router DRC marker. ``make ci``
+on a clean clone of 21bd6ca with an empty HOME (run 14) passed in 24 minutes, with 28 of 30
+mutants caught.

@@ -19,11 +19,12 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 11    GDS, routed ECO     0476bc2   +16.4       0          +9.5       89 tracks   0         73,326       008_eco_freeze.rst
 12    sign-off of run 11  0476bc2   +9.5        0          +10.4      n/a         0         73,326       009_second_signoff.rst
 13    GDS (CI)            c7a09d3   +16.4       0          +9.5       89 tracks   0         73,326       009_second_signoff.rst
+14    GDS (CI)            21bd6ca   +16.4       0          +9.5       89 tracks   0         73,326       009_second_signoff.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 2 and 3 used the netlist of run 1. The overflow of run 3 is from a global-route
 trial on the placed design. Runs 10 and 12 are whole sign-off runs on the layouts of runs 9 and 11, with their own
-extraction. Run 13 is ``make ci`` on a clean clone of c7a09d3 with an empty HOME. Runs 7 to 9
+extraction. Runs 13 and 14 are ``make ci`` on clean clones of c7a09d3 and 21bd6ca with an empty HOME. Runs 7 to 9
 give the worst hold slack over both corners and the design area with the
 macros (about 58,250 um2 of it). Run 4 is ``make ci`` on a clean clone of c2b2eab with an empty
 HOME, and its area is the cell area right after the scan swap. Bench and sign-off check
