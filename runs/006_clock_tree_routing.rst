@@ -45,9 +45,7 @@ Run 8's clock-tree netlist was not equivalent to the RTL
 
 The four-state reset check failed on the clock-tree netlist of run 8 (663 unknown
 outputs) while it passed on the placed one, and the equivalence proof of that netlist
-failed::
-
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+ended with the verdict NOT-EQUIVALENT (exit 1).
 
 An inverter that fed logic from ``u_bank3.u_merge.merged[103]`` now took
 ``merged[388]``. The leaf-by-leaf restitch had moved the input of the buffer between the
