@@ -17,7 +17,7 @@ proc is_scan_flop { inst } {
 }
 
 # The net that feeds the first flop of a chain: the port's net, or the output of its buffers
-# or inverter pairs.
+# or inverter pairs (the repair also uses the clock inverters CKINV).
 proc chain_head { bterm } {
   set net [$bterm getNet]
   while { 1 } {
@@ -27,7 +27,7 @@ proc chain_head { bterm } {
         return $net
       }
     }
-    if { [llength $loads] != 1 || ![regexp {^(BUF|HB|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    if { [llength $loads] != 1 || ![regexp {^(BUF|HB|INV|CKINV)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
       utl::error FLW 950 "[$bterm getName] reaches no scan flop through buffers."
     }
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
@@ -58,7 +58,7 @@ proc chain_tail { bterm } {
     if { [is_scan_flop $inst] || $loads > 1 } {
       return $load
     }
-    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+    if { ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] } {
       utl::error FLW 951 "[$bterm getName] is driven by [$inst getName], not by a chain."
     }
     set load [$inst findITerm A]
