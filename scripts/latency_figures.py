@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Query latency of each bank from the testbench figures of a sign-off report."""
+"""Query latency of each bank from a sign-off report: the bench's figures on the RTL and, where the
+run simulated the netlists (its gatesim check), the FIGURE lines of the latency test on each netlist."""
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -31,6 +33,30 @@ def bank_figure(figures, bank):
     return None, None
 
 
+FIGURE = re.compile(r"^FIGURE query_latency_bank(\d+)_cycles (\d+)\s*$")
+NETLISTS = ("synth", "final")
+
+
+def netlist_figures(folder, netlist, misses):
+    """Worst query latency of each bank over the latency test's runs on one netlist, or None per bank."""
+    logs = sorted((folder / "gatesim" / netlist).glob("run.test=latency.*.log"))
+    worst = [None] * BANKS
+    if not logs:
+        misses.append(f"no latency test log on the {netlist} netlist under {folder / 'gatesim' / netlist}")
+        return worst
+    for log in logs:
+        seen = set()
+        for line in log.read_text(errors="replace").splitlines():
+            match = FIGURE.match(line)
+            if match and int(match.group(1)) < BANKS:
+                bank, value = int(match.group(1)), int(match.group(2))
+                seen.add(bank)
+                worst[bank] = value if worst[bank] is None else max(worst[bank], value)
+        for bank in sorted(set(range(BANKS)) - seen):
+            misses.append(f"{log.name} on the {netlist} netlist gives no figure for bank {bank}")
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", nargs="?", help="report.json of a sign-off run (default: the newest with a bench)")
@@ -57,6 +83,7 @@ def main():
         misses.append(f"the bench check is '{bench}'")
     latencies = []
     print(f"{path}:")
+    print("RTL (bench):")
     for bank in range(BANKS):
         name, value = bank_figure(figures, bank)
         if name is None:
@@ -69,6 +96,25 @@ def main():
             misses.append(f"bank {bank} takes {value:g} cycles")
     if latencies:
         print(f"  max: {max(latencies):g} cycles")
+
+    # the same bench on the netlists, where the run simulated them
+    if "gatesim" in checks:
+        gatesim = checks["gatesim"].get("status")
+        if gatesim != "pass":
+            misses.append(f"the gatesim check is '{gatesim}'")
+        for netlist in NETLISTS:
+            worst = netlist_figures(path.parent, netlist, misses)
+            print(f"{netlist} netlist (gatesim, test=latency):")
+            for bank, value in enumerate(worst):
+                if value is None:
+                    print(f"  bank {bank}: missing")
+                    continue
+                latencies.append(value)
+                print(f"  bank {bank}: {value} cycles")
+                if value > LIMIT_CYCLES:
+                    misses.append(f"bank {bank} takes {value} cycles on the {netlist} netlist")
+    else:
+        print("  netlists: not simulated in this run (no gatesim check), so RTL figures only")
 
     if misses:
         print(f"LATENCY FAIL: {'; '.join(misses)} (at most {LIMIT_CYCLES})")

@@ -41,6 +41,16 @@ latency-figures-broken:
 	@! $(PYTHON) scripts/latency_figures.py $(LATENCY_BROKEN_DIR)/report.json || \
 	  { echo "latency-figures-broken: the check passed on the copy"; exit 1; }
 	@echo "latency-figures fails on the copy with a late and a missing bank, as it must"
+	@if $(PYTHON) -c 'import json, sys; sys.exit("gatesim" not in json.load(open(sys.argv[1]))["checks"])' $(LATENCY_BROKEN_SOURCE); then \
+	  rm -rf $(LATENCY_BROKEN_DIR)/netlist && mkdir -p $(LATENCY_BROKEN_DIR)/netlist/gatesim && \
+	  cp $(LATENCY_BROKEN_SOURCE) $(LATENCY_BROKEN_DIR)/netlist/report.json && \
+	  for netlist in synth final; do mkdir -p $(LATENCY_BROKEN_DIR)/netlist/gatesim/$$netlist && \
+	    cp $(dir $(LATENCY_BROKEN_SOURCE))gatesim/$$netlist/run.test=latency.*.log $(LATENCY_BROKEN_DIR)/netlist/gatesim/$$netlist/ || exit 1; done && \
+	  sed -i 's/^FIGURE query_latency_bank1_cycles .*/FIGURE query_latency_bank1_cycles 8/' \
+	    $(LATENCY_BROKEN_DIR)/netlist/gatesim/final/run.test=latency.seed2.log && \
+	  ! $(PYTHON) scripts/latency_figures.py $(LATENCY_BROKEN_DIR)/netlist/report.json && \
+	  echo "latency-figures fails on the copy whose final netlist answers bank 1 in 8 cycles, as it must"; \
+	else echo "latency-figures-broken: $(LATENCY_BROKEN_SOURCE) simulated no netlist, so the netlist case was not run"; fi
 
 # Pin table of the finished layout for the integration notes. It reads the DEF as it stands,
 # so run it after the finish.
