@@ -39,7 +39,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.55
+# Cells take 27% of the area that the macros leave. At a target of 0.55 the placer packed the
+# band's logic at the wheels' pin edges and in the gaps under the south pairs, whose edges
+# then ran one to three tracks over in global routing. At 0.50 they spread.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 

@@ -33,9 +33,13 @@ WHEEL_CLEARANCE = 6000
 # under it overflowed; at 27.8 um it clears the first channel and covers the second alone.
 WHEEL_WEST_ROOM = 27800
 # That pair then covers a channel mouth with its east corner 12 um from the next one, and the
-# bank's merge logic and the pair's read data leave east under it, so it stands 2 um higher.
-# Its gap to the north pair above, which it overlaps in x, is then 1.4 um.
-WHEEL_WEST_ROW_GAP = 12000
+# bank's merge logic and the pair's read data leave east under it, so it stands 3 um higher.
+# Its gap to the north pair above, which it overlaps in x, is then 0.44 um, inside both halos.
+WHEEL_WEST_ROW_GAP = 13000
+# Bank 3's pair covers the mouths of two slice channels, whose wires leave east and west
+# between the pair and the row. With 10 um there the edges under the pair ran one or two
+# tracks over, and nothing stands above the pair.
+WHEEL_EAST_ROW_GAP = 14000
 KEEPOUT_SIZE = 24000
 KEEPOUT_X = 0.4
 KEEPOUT_Y = 0.5
@@ -374,7 +378,7 @@ def main():
         elif bank == 2 and WHEEL_WEST_ROOM:
             y = south_top + WHEEL_WEST_ROW_GAP
         else:
-            y = south_top + WHEEL_ROW_GAP
+            y = south_top + WHEEL_EAST_ROW_GAP
         orientation = "R0" if half == 0 else "MY"
         x, y = macro_origin(masters[WHEEL_MACRO], orientation, x, y, 0, -1 if north else 1)
         placements.append((path, x, y, orientation))
