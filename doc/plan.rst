@@ -16,7 +16,7 @@ The block is flat, in ASAP7, with one clock ``clk`` at 853.333 ps (1171.875 MHz)
 two modes, ``func`` (scan_en held at 0) and ``shift`` (scan_en held at 1, 4.0 ns). The
 top module is ``constance_qb`` and its sizing parameter ``ENTRIES`` is 8, accepted from 4
 to 8. Everything that can be seen at the ports, including the book's rules and the
-formats, is specified in the interface specification (interface.rst). This document
+formats, is specified in the interface specification. This document
 explains how the design meets it and derives the sizes and margins behind the
 floorplan, the clocking and the power grid.
 
@@ -388,9 +388,9 @@ Memories
 
 The 40 macros cover 57,392 um2. Every signal pin of both macros is on the left edge on
 M4, and their supply pins are M4 straps across the whole macro. The plan's figure of 267
-signal pins holds for the row macro only. The wheel macro's 521 pins sit at a pitch of
-about 0.09 um along its 46.8 um edge, so that edge must face open routing space and never
-another macro.
+signal pins holds for the row macro only. The wheel macro's 512 data pins take every M4
+track (48 nm) of two 12.3 um stretches of its 46.8 um edge, so that edge must face open
+routing space and never another macro.
 
 Both macros have typical-only timing views (0.7 V, 25 C), with 218 ps from clock to read
 data and 50 ps of setup and hold. We take 240 ps for the read (a 10% derate) at every
@@ -434,91 +434,220 @@ sizing with it would leave the placed design at 63.3% instead of 62%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 40 30 30
 
    * - Item
-     - Area (um2)
-   * - 20,000 flops at 0.3645
-     - 7,290
-   * - 65,000 other cells at 0.09
-     - 5,850
-   * - standard cells
-     - about 13,100
+     - Estimate
+     - Run 30, commit 9361852
+   * - flops
+     - 20,000, 7,290 um2 at 0.3645
+     - 20,578 scan flops and the 2 synchronizer flops
+   * - other cells
+     - 65,000, 5,850 um2 at 0.09
+     - 55,314
+   * - standard cells, flops at the scan flop's size
+     - about 13,100 um2
+     - 13,482 um2
    * - 40 macros
-     - 57,392
-   * - core at 62% utilization
-     - about 113,800
+     - 57,392 um2
+     - 57,392 um2
+   * - core
+     - about 113,800 um2 at 62%
+     - 113,903 um2 at 62.22%
+   * - design area after the finish
+     - not estimated
+     - 73,473 um2, 64.5% of the core
 
-At 1.4 to 1 the core is about 399 x 285 um. These are estimates, and the first synthesis
-sets the real cell area, from which the outline is fixed at RTL freeze.
+At 1.4 to 1 the core is about 399 x 285 um. The outline was fixed from the first
+synthesized netlist at RTL freeze (see RTL freeze) and has stayed fixed since. The last
+column is the floorplan script's count of the netlist that runs 23, 27 and 30 placed, and
+the design area of run 30 after the finish.
 
 **Macro rows.** The row macros stand in two rows of 16 along the north and south core
 edges, tier 0 and tier 1 in the north row and tier 2 and tier 3 in the south row. The two
-depths of a slice face each other across a 12 um channel, so that both pin edges open
-onto the channel, where the slice's stage 1, merge and write registers are placed. The
-north row stands MY and R0. Each macro's 128 read-data pins take the lower 37 um of its
-pin edge, so the south row stands upside down (R180 and MX) to bring them to the band as
-well. Upright, the south row drew the merge logic to the channel bottoms against the
-core edge, and its wires overflowed there (record 012). Pairs stand back to back with 1 um between them. A pair
-is 2 x 16.72 + 12 = 45.44 um wide and a bank 4 x 45.44 + 3 = 184.8 um. Each macro row is
-flush with the west and east core edges, which leaves a gap of about 29.6 um between the
-two banks of a row. The register block, the tick register and the south pins use the
-gap in the south row.
+depths of a slice face each other across a 12 um channel, so that both pin edges open onto
+the channel, where the slice's stage 1, merge and write registers are placed. The north
+row stands MY and R0. Each macro's 128 read-data pins take the lower 37 um of its pin
+edge, so the south row stands upside down (R180 and MX) to bring them to the band as well.
+Upright, the south row drew the merge logic to the channel bottoms against the core edge,
+and its wires overflowed there (record 012). Adjacent slices stand back to back with 1 um
+between them. A slice is 2 x 16.72 + 12 = 45.44 um wide and a bank 4 x 45.44 + 3 = 184.8
+um. Each macro row is flush with the west and east core edges, and the two banks of a row
+leave a gap of 29.9 um between them. The macros snap to the 48 nm grid that puts their
+pins on the M4 tracks, so the channels come out 24 nm wider or narrower than 12 um and a
+bank 40 nm narrower (table below). The register block, the tick register and the south
+pins use the gap in the south row.
 
-**Central band.** Between the macro rows lies a band about 285 - 2 x 84 = 117 um high,
-less whatever halo the macros get. It holds the port queues and crossbar at its west end
-beside the quote pins, the response output register and the top-of-book stage at its
+**Central band.** Between the macro rows lies a band 285.12 - 2 x 84 = 117.1 um high,
+113.1 um between the rows' 2 um halos. It holds the port queues and crossbar at its west
+end beside the quote pins, the response output register and the top-of-book stage at its
 east end, and each bank's scheduler, rank logic and wheel beside its own macros.
 
-**Wheels.** A bank's two wheel macros sit side by side on the band's edge next to their
-bank, each with its pin edge facing open band, 10 um from their macro row so that the
-mouths of the slice channels behind them stay open for routing. Bank 2's pair stands 29.8 um
-from the west core edge and 12 um above its row, so that the strip in front of the quote
-pins stays open for the input registers' hold buffers and its wheel's read data can leave
-east under the pair's corner (record 012). We stagger the north and south wheels so that they never overlap in
-x, which leaves at least 117 - 46.8 = 70 um of band height at every point for the
-west-to-east buses.
+**Wheels.** A bank's two wheel macros stand back to back, 1 um apart, on the band's edge
+next to their bank, each with its pin edge facing open band. The north pairs stand 10 um
+from their macro row so that the mouths of the slice channels behind them stay open for
+routing (record 012). The channels' wires leave sideways through the gap under a south
+pair, so bank 3's pair, which has nothing above it, stands 14 um from its row (record 016). East of the keep-out the band has room to stagger the
+pairs, so bank 1's and bank 3's never overlap in x. West of it there is no such room. Bank
+0's pair stands its 2 um halo beyond the 6 um clearance that the script keeps in front of
+the keep-out, and bank 2's pair stands 29.8 um from the west core edge and 13 um above its
+row, so that the strip in front of the quote pins stays open for the input registers' hold
+buffers and its wheel's read data can leave east under the pair's corner (records 012 and
+016). The two west pairs therefore overlap in x from 74.0 to 99.4 um, with 0.43 um between
+them, which lies inside both halos and holds only wires. Beside a single pair the band
+keeps 117.1 - 46.8 = 70.3 um of height free of macros for the west-to-east buses, and where
+the west pairs overlap it keeps 23.5 um, the two gaps to the rows and the one between the
+pairs.
 
 **Keep-out.** The chip places the 24 x 24 um keep-out from the block's outline, centred at
 40% of the die width from the west edge and at half the die height, at (161.525, 144.720)
 um on the frozen die. Snapped outward to the site and row grid it covers x 149.472 to
-173.556 and y 132.570 to 156.870. It lies in the band between the two west banks and
-clear of the macro rows. A wheel in that x range would reach into it, so no wheel is
-placed there, and both west wheel pairs fit west of it. The keep-out gets a hard placement
-blockage, routing blockages on M1 to M4 and no standard-cell rows, so no rail, tap or fill
-lands in it, and the buses and the grid's straps pass over it on M5 and above. The
-floorplan check counts every M1 to M4 shape and every instance inside it in the finished
-layout.
+173.556 and y 132.570 to 156.870. It lies in the band between the two west banks and clear
+of the macro rows. A wheel in that x range would reach into it, so no wheel is placed
+there, and both west wheel pairs fit west of it. The nearest macro, bank 0's wheel h1,
+stands 7.99 um west of it, where the floorplan script asks for at least the 2 um halo. The
+keep-out gets a hard placement blockage, routing blockages on M1 to M4 and no
+standard-cell rows, so no rail, tap or fill lands in it, and the buses and the grid's
+straps pass over it on M5 and above. The floorplan check counts every M1 to M4 shape and
+every instance inside it in the finished layout, and found none in runs 27 (commit
+8c88617) and 30 (commit 9361852).
 
-**Pins.** The west and east pins are spread over each edge's span of the band on M4 and
-M6. On the east edge that is 666 pins in about 117 um, about 0.35 um per pin on each
-layer, and on the west edge 392 pins, about 0.6 um. The 115 south pins go over the south
-gap on M5 and M7, about 0.5 um per pin on each layer.
+.. list-table:: Floorplan of run 30 (commit 9361852), in um from the die's lower-left corner
+   :header-rows: 1
+   :widths: 40 25 35
 
-**Taps.** Rows shorter than 14 um beside a macro get no taps from the standard command,
-so our own script places taps in the 12 um slice channels.
+   * - Item
+     - Aim
+     - As built
+   * - north macro row
+     - flush with the core edge
+     - y 203.280 to 287.280
+   * - south macro row
+     - flush with the core edge
+     - y 2.184 to 86.184
+   * - slice channel
+     - 12
+     - 11.976 or 12.024, about 8 of it between the halos
+   * - gap between slices
+     - 1
+     - 1.000
+   * - bank
+     - 184.8
+     - 184.760, the west banks from x 2.168 and the east banks to x 401.632
+   * - gap between the banks of a row
+     - not set
+     - 29.944, x 186.928 to 216.872
+   * - central band
+     - not set
+     - 117.096, y 86.184 to 203.280
+   * - wheel pair
+     - 67.5 x 46.8
+     - 67.476 or 67.524 x 46.8
+   * - wheel pair to its row
+     - 10, bank 2's 13, bank 3's 14
+     - 10.032 north, 13.032 bank 2, 14.040 bank 3
+   * - bank 2's pair to the west core edge
+     - 29.8
+     - 29.802
+   * - bank 2's pair to bank 0's, x 73.962 to 99.438
+     - not set
+     - 0.432
+   * - keep-out
+     - 24 x 24 at (161.525, 144.720)
+     - x 149.472 to 173.556, y 132.570 to 156.870
+   * - keep-out to the nearest macro (bank 0, wheel h1)
+     - at least 2
+     - 7.986
+   * - keep-out to the band's edges
+     - at least 2
+     - 46.386 below, 46.410 above
+   * - halo around every macro
+     - 2
+     - 2 for placement, and no rows within 2
+
+Runs 22 and 27 (commits 09f854a and 8c88617) had the same macro placement and keep-out
+except for the two south pairs, which stood 12.024 um (bank 2) and 10.008 um (bank 3) from
+their rows.
+
+**Placement density.** Cells take 27% of the area that the macros leave. The placer's
+target density is 0.50, because at 0.55 it packed the band's logic along the wheels and in
+the gaps under the south pairs, and global routing ended one to three tracks over there
+(runs 24, 25 and 27). With the density and the two gaps above, the layout of run 30 starts
+detailed routing with no overflow (record 016).
+
+**Pins.** The west and east pins are spread over the band less 1 um at each end, y 87.184
+to 202.280 um, on M4 and M6. On the east edge that is 333 pins on each layer, one every
+0.346 um, and on the west edge 196, one every 0.587 um. The 115 south pins go over the
+south gap less 1 um at each end, x 187.928 to 215.872 um, on M5 and M7, one every 0.48 um
+on each layer. Each pin then sits on its layer's track nearest its place.
+
+**Taps.** Rows shorter than 14 um beside a macro, such as the 8 um rows of a slice channel,
+can come out of the standard command without a tap. Our own script then adds a tap
+wherever a stretch of row lies farther than the 25 um tap distance from every tap of its
+row. In runs 23 (commit 09f854a) and 27 (commit 8c88617) the standard command's 2,290 taps
+left no such stretch, so the script added none, and in run 23 no cell lay farther than
+12.42 um from a tap, against the specification's 30 um.
 
 
 Clocking and scan
 -----------------
 
-The block has one clock tree, from ``clk``. Clock gates (ICGx2 behind ``clock_gate``) sit
-on the large register groups: the queue entries, the merge stage 1 and merged-row
-registers, the due register, the response stages and the counters. Their test enable is
-scan_en, so every gated flop shifts in shift mode.
+The block has one clock tree, from ``clk``, built of BUFx12f alone and routed as clock
+nets on M5 to M7, the layers its wire estimate assumes. Clock gates (ICGx2 behind
+``clock_gate``) sit on the large register groups: the queue entries, the merge stage 1 and
+merged-row registers, the due register, the response stages and the counters. Their test
+enable is scan_en, so every gated flop shifts in shift mode.
 
 The clock pins of the SRAMs are left off the tree when it is built and hang on it
 afterwards, ahead of the flops, so that the lead gives the read path time back and pays
-most of the macro's hold. Chains of the tree's own buffer (BUFx12f), routed as clock nets on
-the tree's layers, run from an SRAM root buffer beside the tree's first buffer, so that the
-lead scales with the tree from corner to corner. Each round of the script measures the
-registers' mean again with the chains in place and aims at both corners.
+most of the macro's hold. Chains of the tree's own buffer (BUFx12f), routed as clock nets
+on the tree's layers, run from an SRAM root buffer beside the tree's first buffer, so that
+the lead scales with the tree from corner to corner. Each pair of SRAMs whose clock pins
+face each other across a channel shares a chain, with hops of at most 70 um and a last
+buffer beside each pin, and a tree net feeds two chains at most, because their load would
+slow its registers against the rest. The SRAM root feeds any number. Each round of the
+script measures the registers' mean again with the chains in place and aims at both
+corners.
 
-Every flop except the two synchronizer flops becomes an SDFHx1 after the floorplan, and
-16 chains are stitched by location after the first global placement, about 1,250 flops
-each, or 5 us per load at the 4.0 ns shift clock. scan_en gets its own buffer tree. The
-scan flop has only the output QN, so each chain inverts at every flop, and the shift
-simulation expects that.
+In run 23 (commit 09f854a) the tree had 1,328 buffers and 74 clock gates, which the flow
+sized from ICGx1 to ICGx5, and it reached 20,620 clock pins, those of the 20,580 registers
+and the 40 SRAMs. The sign-off measured it in func mode as follows.
+
+.. list-table:: Clock tree, run 23 (commit 09f854a)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (ps)
+     - FF
+     - TT
+     - SS
+   * - registers' mean clock arrival
+     - 181.4
+     - 220.1
+     - 291.6
+   * - worst port register's distance from the mean
+     - 30.6
+     - 31.6
+     - 32.9
+
+The port budgets count from the registers' mean clock arrival and not from the clk pin,
+because the constraints take that arrival from the timer (at_mean_arrival). The registers
+at the ports must stay within 42.7 ps of it (the specification's 5% of the period), which
+leaves at least 9.8 ps. The sign-off gives 53.7 ps of clock skew over the registers, and
+the worst clock slew was 23.9 ps at TT against the specification's 60 ps.
+
+Every flop except the two synchronizer flops becomes a scan flop of the same drive (SDFHx1
+for nearly all) after the floorplan. Sixteen chains are stitched by location after global
+placement, and stitched again along the tree's leaves once the tree is built, because a
+link into a flop clocked later than the one before it misses hold by the skew (Q to SI has
+no logic). In run 23 (commit 09f854a) the chains held 1,274 to 1,306 of the 20,578 scan
+flops, so the longest load takes 1,306 cycles, 5.2 us at the 4.0 ns shift clock. scan_en
+gets two buffer trees of its own, one for the flops' SE pins and one for the clock gates'
+test enables. Run 23 found 13 pins over the 320 ps slew limit on one net of the clock
+gates' tree, because scan_en is constant under case analysis in both modes and no timing
+step saw the trees switch. Since commit 97fe55f the routed-database ECO repairs slew and
+load with that case analysis lifted (record 015). The scan flop has only the output QN, so
+each chain inverts at every flop, and the shift simulation expects that.
 
 
 SRAM clock lead
@@ -597,19 +726,129 @@ slow one, 35 ps above the fast corner's least and 31 ps below the slow corner's 
 paths were repaired against the leads they had, so each bound holds for the layout it was read
 from, and all of them rest on the macros' typical-only views and are estimates.
 
+The flow aims at those two leads (SRAM_CLOCK_LEAD_FAST and SRAM_CLOCK_LEAD_SLOW). In run
+23 (commit 09f854a) the tree stage built 24 chains of up to 343 um with 113 buffers. On
+the flow's extraction of run 22 (commit 09f854a), the layout that run 23 rebuilt, the
+leads fell short of the aim.
+
+.. list-table:: SRAM clock lead, run 22 (commit 09f854a), estimates
+   :header-rows: 1
+   :widths: 12 22 12 22 32
+
+   * - Corner
+     - Window (ps)
+     - Aim (ps)
+     - Mean lead (ps)
+     - Range over the 40 SRAMs (ps)
+   * - FF
+     - 45 to 163
+     - 80
+     - 32.9
+     - -11.4 to 72.7
+   * - SS
+     - 21 to 161
+     - 130
+     - 61.9
+     - -2.6 to 119.9
+
+The fast corner's mean lies below its window, and at both corners some SRAMs lead by less
+than the window's least. The SRAMs in the die's corners and along the north edge are too
+far from the SRAM root for their chains to lead (record 013), and their inputs meet hold
+with hold buffers instead. The leads also scale by 61.9 / 32.9 = 1.88 from the fast corner
+to the slow one, where the derivation assumed the registers' ratio, 288.6 / 178.7 = 1.61 on
+the same extraction. The miss is an open item on the sign-off's pending list
+(sram_clock_lead).
+
+
 Power grid
 ----------
 
-M1 and M2 carry the standard cell rails. Straps on M5 and M6 run over the core, with a
-macro grid that reaches down to the macros' M4 supply straps. M7 straps appear only where
-they join M6 to M8. M8 and M9 form a mesh that carries power alone, and the block's
-supply pins are on M9. Signals use M1 to M7.
+M1 and M2 carry the standard cell rails, and straps on M5 and M6 run over the core. A
+macro grid of M5 straps reaches down to the macros' M4 supply straps, which cross each
+macro every 0.768 um for each net. M7 straps serve only to tie M6 to M8. They stand 21.6
+um apart so that M7 stays free for signals, and a VDD and VSS pair takes 1.1 um of every
+21.6 um. M8 and M9 form a mesh that carries power alone, and the block's supply pins are
+its M9 straps over the full height of the core, 18 for VDD and 19 for VSS in run 23
+(commit 09f854a). Signals are routed on M2 to M7, and clocks on M5 to M7.
 
-The static IR drop must stay within 3% of the supply on each rail. It is judged at the
-power of the testbench's workload run plus 1.8 mW per row macro and 1.2 mW per wheel
-macro, that is 57.6 + 9.6 = 67.2 mW for the 40 macros. These macro figures are the
-statement of work's estimates, and they stand in for the typical-only power of the macro
-views.
+.. list-table:: Power grid, widths and pitches in um
+   :header-rows: 1
+   :widths: 10 16 12 12 12 12 26
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing
+     - Pitch
+     - Offset
+     - Use
+   * - M1, M2
+     - along rows
+     - 0.018
+     - none
+     - 0.54
+     - 0
+     - standard cell rails
+   * - M5
+     - vertical
+     - 0.120
+     - 0.072
+     - 5.4
+     - 0.3
+     - core straps
+   * - M5
+     - vertical
+     - 0.120
+     - 0.072
+     - 4.0
+     - 2.0
+     - macro grid, down to the M4 supply straps
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+     - core straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.256
+     - 21.6
+     - 5.0
+     - ties M6 to M8
+   * - M8
+     - horizontal
+     - 1.600
+     - 9.200
+     - 21.6
+     - 2.0
+     - mesh
+   * - M9
+     - vertical
+     - 1.600
+     - 9.200
+     - 21.6
+     - 2.0
+     - mesh and supply pins
+
+The pitch runs from one VDD strap to the next, and the spacing lies between the VDD and VSS
+straps of a pair. The core grid's offsets are from the core's lower-left corner. The V6 and
+V8 arrays use cut pitches of 0.078 and 0.114 um, because the default arrays stand closer
+than the DRC deck allows. At the macros' pin edges M6 is the only horizontal layer, and the
+core's M6 strap pairs cross those edges every 5.4 um, so global routing keeps no capacity
+back on M6 (record 012).
+
+The static IR drop must stay within 3% of the supply on each rail, 21 mV at 0.7 V. It is
+judged at the power of the testbench's workload at TT. The macros' power is taken from
+their views' power tables and from the statement of work's 1.8 mW per row macro and 1.2 mW
+per wheel macro (67.2 mW for the 40). In run 23 (commit 09f854a) the workload drew 229.5
+mW, 199.3 mW of it in the macros, and the static drop with ideal supplies at the M9 pins
+was 1.49% (10.5 mV) on VDD and 1.56% (10.9 mV) on VSS. That leaves 1.51 and 1.44 points of
+the limit (10.5 and 10.1 mV) for the chip's grid, whose drop at the pins adds to the
+block's own. The worst points of both rails lie at the north core edge, at (160.8, 287.0)
+um on VDD and (67.8, 286.7) um on VSS. These power and drop figures rest on the SRAMs'
+typical-only views and are estimates.
 
 
 Timing budgets
@@ -666,7 +905,7 @@ a fresh run of the generator.
 
 The figures in this document come from the plan's cell estimate, the macro views and
 arithmetic on them, except where a run is named. The measured figures are in the runs
-table (runs/runs.rst) and the README.
+table and the README.
 
 
 RTL freeze
@@ -679,7 +918,7 @@ reason from a report or a review, are listed below, and the equivalence proofs o
 current flow are against the current RTL.
 
 The outline is fixed from the synthesized netlist at 62% starting utilization, with flops
-counted at the scan flop's area, and 1.4 to 1 (record 008 in runs/):
+counted at the scan flop's area, and 1.4 to 1 (record 008):
 
 .. list-table::
    :header-rows: 1

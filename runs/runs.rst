@@ -33,6 +33,9 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 25    trial, to routing   n/a       n/a         n/a        n/a        1 track     n/a       n/a          015_third_signoff.rst
 26    GDS, routed ECO     97fe55f   +16.4       0          +12.7      0 tracks    0         73,302       015_third_signoff.rst
 27    GDS (CI)            8c88617   +17.5       0          +4.6       3 tracks    0         73,388       015_third_signoff.rst
+28    trials, to GR       n/a       n/a         n/a        n/a        0 to 27     n/a       n/a          016_overflow_density.rst
+29    GDS, trial F        n/a       +36.9       0          +13.8      0 tracks    0         n/a          016_overflow_density.rst
+30    GDS (clean clone)   9361852   +36.9       0          +13.8      0 tracks    0         73,473       016_overflow_density.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 15 to 22 carry the west input register. Run 15 ran on a working tree that was never
@@ -45,9 +48,13 @@ first route's (1st). Their hold
 figure is the fast corner's, from an ideal input driver in runs 16 to 26, and their area is
 the design area after the finish where it was kept. Run 22 is the layout that the third
 whole sign-off (run 23) rebuilt from a clean clone. Runs 24 and 25 were trials of other
-scan-enable trees that were not committed, Run 27 is ``make ci`` on a clean clone of 8c88617 with an empty HOME, which passed in 57
+scan-enable trees that were not committed. Run 27 is ``make ci`` on a clean clone of 8c88617 with an empty HOME, which passed in 57
 minutes (most of it in the hand-off views and their read-back); it is the layout of the
-current commit, whose hold figure counts the inputs' minimum delays 15 ps early.
+layout of commit 8c88617, whose hold figure counts the inputs' minimum delays 15 ps early.
+Run 28 is six trials to global route on run 27's netlist at 8 threads, and run 29 the one of
+them that went on to the GDS (record 016). Run 30 is the flow of ``make signoff`` on a clean
+clone of 9361852, which takes run 29's settings into the floorplan script and the flow, and
+its routed database has the same SHA-1 as run 29's in the flow's log.
 
 Runs 2 and 3 used the netlist of run 1. The overflow of run 3 is from a global-route
 trial on the placed design. Runs 10 and 12 are whole sign-off runs on the layouts of runs 9 and 11, with their own
