@@ -49,7 +49,7 @@ figure is the fast corner's, from an ideal input driver in runs 16 to 26, and th
 the design area after the finish where it was kept. Run 22 is the layout that the third
 whole sign-off (run 23) rebuilt from a clean clone. Runs 24 and 25 were trials of other
 scan-enable trees that were not committed. Run 27 is ``make ci`` on a clean clone of 8c88617 with an empty HOME, which passed in 57
-minutes (most of it in the hand-off views and their read-back); it is the layout of the
+minutes (most of it in the hand-off views and their read-back); it is the
 layout of commit 8c88617, whose hold figure counts the inputs' minimum delays 15 ps early.
 Run 28 is six trials to global route on run 27's netlist at 8 threads, and run 29 the one of
 them that went on to the GDS (record 016). Run 30 is the flow of ``make signoff`` on a clean
