@@ -12,7 +12,7 @@ Placement on the chip
 The quote decoders abut the west edge, the query, response and top-of-book logic sits to
 the east, and the time base, register bus, scan access, clk and rst_n come in from the
 south. The north edge has no pins. Coordinates are in um from the die's lower-left corner.
-Every figure in this section and the next is from run 22, the layout of commit 09f854a.
+Every figure in this section and the next is from run 30, the layout of commit 9361852.
 
 Outline
 ~~~~~~~
@@ -64,7 +64,7 @@ The monitor area's centre is (161.525, 144.720). The block's own blockage is the
 area snapped outward to the site (0.054 um) and row (0.270 um) grid, and it is kept free of
 cells and of all M1 to M4 shapes. It holds a hard placement blockage and routing blockages
 on M1 to M4, and no standard-cell row crosses it, so no rail, tap or fill cell lands
-there. The buses and the power grid's straps pass over it on M5 and above. On run 22's
+there. The buses and the power grid's straps pass over it on M5 and above. On run 30's
 layout the keep-out check found no M1 to M4 shape and no instance inside the monitor area.
 
 
@@ -72,7 +72,7 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. Its pins are vertical M9 stripes over the
-height of the core, and the chip's grid connects to them. Signals use M1 to M7, and M8 and
+height of the core, and the chip's grid connects to them. Signals use M2 to M7, and M8 and
 M9 carry only the block's power mesh.
 
 ===  ======  ==========  ==========  =================  =================  ================
@@ -132,7 +132,7 @@ Clock
 
 One tree of BUFx12f buffers runs from clk to the 20,580 register clock pins, with clock
 gates (ICGx2) on the large register groups. The figures below are the clock report on
-run 22's layout in func mode, with clk driven as the constraints drive it. The report
+run 30's layout in func mode, with clk driven as the constraints drive it. The report
 gives the registers' mean arrival, their spread and the SRAM lead on the flow's own
 extraction, and those figures are used here. It gives the earliest and latest arrivals on
 placement estimates only.
@@ -140,11 +140,11 @@ placement estimates only.
 ===================================  ==============  ==============  ===========================
 Figure (ps)                          FF              SS              Source
 ===================================  ==============  ==============  ===========================
-registers' mean clock arrival        178.7           288.6           run 22, extracted
-spread of the register arrivals      46.4            52.9            run 22, extracted
-earliest to latest register arrival  172.9 to 209.2  284.8 to 321.9  run 22, placement estimate
-SRAM clock lead, mean over the 40    32.9            61.9            run 22, extracted, estimate
-SRAM clock lead, range over the 40   -11.4 to 72.7   -2.6 to 119.9   run 22, extracted, estimate
+registers' mean clock arrival        188.3           304.2           run 30, extracted
+spread of the register arrivals      37.1            44.3            run 30, extracted
+earliest to latest register arrival  182.4 to 217.5  300.3 to 337.5  run 30, placement estimate
+SRAM clock lead, mean over the 40    38.1            70.9            run 30, extracted, estimate
+SRAM clock lead, range over the 40   7.4 to 73.5     23.0 to 122.3   run 30, extracted, estimate
 window for the lead                  45 to 163       21 to 161       plan, estimate
 ===================================  ==============  ==============  ===========================
 
@@ -155,9 +155,9 @@ so sign-off counts the budgets from the arrival on its own extraction.
 The SRAM clock pins hang on the register tree ahead of the registers' mean arrival by a
 lead. The window is the one the plan derives (SRAM clock lead), the range in which the
 SRAM inputs meet hold without hold buffers and the read data meets hold at the flops, with
-10 ps of margin. On run 22 the fast corner's mean lead is below the window, and at both
-corners some SRAMs lead by less than the window's least. The far SRAMs' inputs meet hold
-with hold buffers instead. The lead is open on the
+10 ps of margin. On run 30 every SRAM's lead at SS lies inside its window, but at FF the
+mean lead is below the window and some SRAMs lead by as little as 7.4 ps. The far SRAMs'
+inputs meet hold at FF with hold buffers instead. The lead is open on the
 sign-off's pending list (sram_clock_lead). It asks nothing more of the chip's clock, but
 every figure here that touches an SRAM rests on the macros' typical-only views and is an
 estimate.
@@ -184,7 +184,8 @@ jitter       covered only up to the constraints' clock uncertainty of 26 ps for
 
 The constraints set no input transition on clk, so the timer drives the pin from the
 BUFx4's output with an ideal input. clk drives one BUFx12f, the tree's first buffer,
-through 0.28 fF of wire on run 22's extraction, about 2.5 fF at SS and 3.0 fF at FF with
+through 0.28 fF of wire on run 22's extraction (commit 09f854a, not measured again on run
+30), about 2.5 fF at SS and 3.0 fF at FF with
 the buffer's input. The slews above are read from the kit's BUFx4 tables at that load
 and a zero input slew, at or a little outside the tables' smallest entries (5 ps and
 2.88 fF), and are not the output of a timing run.
@@ -248,28 +249,27 @@ uncertainties, case analysis, loads, drivers, derates and exceptions. Each input
 budget plus the reference register's arrival (late for -max, early for -min), and each output
 delay the budget less it, both counted from the clock edge at the input of the clk driver.
 Case analysis on scan_en moves the tree's arrivals, so shift mode has a reference register of
-its own. On the layout of run 16 (the west input register, with the constraints that judge
-hold from an ideal driver) the files give:
+its own. On the layout of run 30 (commit 9361852) the files give:
 
-=====  ======  =================================  ============  ===========  ==========
-Mode   Corner  Reference register                 Early (ps)    Late (ps)    Mean (ps)
-=====  ======  =================================  ============  ===========  ==========
-func   SS      u_bank0.u_merge.merged[495]        296.795       355.241      326.018
-func   FF      u_tob_east.spare_data[0]           189.115       222.135      205.625
-shift  SS      u_bank3.u_owed.u_scan.word[32]     292.699       348.355      320.527
-shift  FF      u_bank1.u_owed.u_scan.word[39]     186.745       220.064      203.405
-=====  ======  =================================  ============  ===========  ==========
+=====  ======  ====================================  ============  ===========  ==========
+Mode   Corner  Reference register                    Early (ps)    Late (ps)    Mean (ps)
+=====  ======  ====================================  ============  ===========  ==========
+func   SS      u_bank1.u_merge.merged[117]           279.188       328.930      304.059
+func   FF      u_bank3.u_merge.merged[192]           173.443       203.128      188.286
+shift  SS      u_bank2.u_scheduler.row_address[28]   276.027       323.604      299.821
+shift  FF      u_bank2.u_scheduler.s0_row[3]         173.349       201.509      187.113
+=====  ======  ====================================  ============  ===========  ==========
 
 =====  ======  =====================  ======================
 Mode   Corner  quote* inputs          quote*_ready outputs
                (-max / -min, ps)      (-max / -min, ps)
 =====  ======  =====================  ======================
-func   SS      696.241 / 296.795      -14.241 / -296.795
-func   FF      563.135 / 189.115      118.865 / -189.115
+func   SS      669.930 / 279.188      12.070 / -279.188
+func   FF      544.128 / 173.443      137.872 / -173.443
 =====  ======  =====================  ======================
 
 Every -max delay counts from the reference register's late arrival, so against the mean an
-output's -max delay is smaller by half that register's spread (29.2 ps at SS, 16.5 ps at FF).
+output's -max delay is smaller by half that register's spread (24.9 ps at SS, 14.8 ps at FF).
 The chip's paths from the block's outputs keep that much less of the budget, and its paths
 into the inputs gain the same. The -min delays count from the early arrival, so for hold too
 the inputs gain and the outputs lose: the block accepts inputs that change that much earlier
@@ -286,30 +286,30 @@ A second session reads each file back on the flat block and compares the worst s
 paths from the inputs and to the outputs, setup and hold, with that of the block's own
 constraints. ``make views`` fails where any of the four differs by more than 0.5 ps, and it was
 seen to fail on a copy of the func file at FF whose south -min input delay was raised by
-1 ps (input hold 10.991 against 10.455 ps). On run 16 no slack differed by more than
-0.001 ps. The last column times the same hand-off files through the models in the load check
+1 ps (input hold 10.991 against 10.455 ps, on run 16's layout). On run 30 no slack differed
+by more than 0.001 ps. The last column times the same hand-off files through the models in the load check
 below, where the chip's clk driver and the models' tables add their own differences:
 
 =====  ======  ============  ===============  ===============  ==============
 Mode   Corner  Check         Block's SDC,     Hand-off SDC,    Hand-off SDC,
                              flat (ps)        flat (ps)        models (ps)
 =====  ======  ============  ===============  ===============  ==============
-func   SS      input setup   67.295           67.295           67.31
-func   SS      output setup  100.384          100.384          99.75
-func   SS      input hold    22.093           22.093           21.64
-func   SS      output hold   97.170           97.170           97.04
-func   FF      input setup   201.988          201.988          200.29
-func   FF      output setup  184.644          184.645          184.04
-func   FF      input hold    10.455           10.455           10.24
-func   FF      output hold   46.255           46.255           46.40
-shift  SS      input setup   1994.247         1994.247         1030.59
-shift  SS      output setup  1989.699         1989.699         1989.25
-shift  SS      input hold    21.924           21.924           17.55
-shift  SS      output hold   116.172          116.172          101.14
-shift  FF      input setup   2168.574         2168.573         970.66
-shift  FF      output setup  2155.648         2155.649         2155.33
-shift  FF      input hold    8.621            8.621            7.87
-shift  FF      output hold   60.082           60.082           48.77
+func   SS      input setup   47.664           47.665           47.77
+func   SS      output setup  110.514          110.514          109.82
+func   SS      input hold    67.279           67.279           67.19
+func   SS      output hold   88.534           88.533           88.75
+func   FF      input setup   193.883          193.884          192.35
+func   FF      output setup  208.051          208.050          207.94
+func   FF      input hold    32.184           32.184           32.57
+func   FF      output hold   42.530           42.530           42.56
+shift  SS      input setup   1988.312         1988.312         1038.85
+shift  SS      output setup  2007.216         2007.217         2007.41
+shift  SS      input hold    64.118           64.118           64.03
+shift  SS      output hold   91.695           91.694           91.91
+shift  FF      input setup   2152.849         2152.849         973.82
+shift  FF      output setup  2164.497         2164.497         2164.61
+shift  FF      input hold    37.223           37.224           32.47
+shift  FF      output hold   42.799           42.798           42.66
 =====  ======  ============  ===============  ===============  ==============
 
 The models are written in func mode, with scan_en held at 0, so shift mode timed through them
@@ -325,7 +325,7 @@ top (``constance_qb_chip``) with one instance of the block, and the mode's const
 compares the pins of the LEF with the ports and pin groups of the Liberty, by name and
 direction, checks that every pin of the instance has its Liberty port, and runs
 ``report_checks`` at the inputs and the outputs. A warning, an error, "not found", a FAIL line
-or a session that stops early fails it. On run 16 all four sessions passed, with 1,173 signal
+or a session that stops early fails it. On run 30 all four sessions passed, with 1,173 signal
 pins and the supplies VDD and VSS on both sides. ``make views-check-broken`` shows the check
 failing once on a fast Liberty without the pin group of ``quote0_data[69]`` and once on func
 constraints that also load ``quote9_ready``, a port the block does not have. The first case
@@ -335,22 +335,22 @@ from the bus declaration.
 The load check also reports, from each Liberty, how much hold the worst input asks beyond a
 zero input delay counted from the reference register's early arrival, as the hand-off files
 and the sign-off count it. The figure is the hold constraint at an ideal clock transition and
-the worst data transition, less that arrival. On run 16 the worst input is ``scan_in[0]`` at
-both corners:
+the worst data transition, less that arrival. On run 30 the worst input is ``quote0_data[28]``
+at FF and ``quote0_data[6]`` at SS:
 
 =====  ======  ===================  ===================  ===================
 Mode   Corner  Hold after the       Early arrival of     Beyond a zero
                clock pin (ps)       the reference (ps)   input delay (ps)
 =====  ======  ===================  ===================  ===================
-func   FF      165.64               189.115              -23.48
-shift  FF      165.64               186.745              -21.11
-func   SS      255.50               296.795              -41.30
-shift  SS      255.50               292.699              -37.20
+func   FF      143.26               173.443              -30.18
+shift  FF      143.26               173.349              -30.09
+func   SS      230.07               279.188              -49.12
+shift  SS      230.07               276.027              -45.96
 =====  ======  ===================  ===================  ===================
 
-A zero input delay therefore covers hold at every input, by at least 21.1 ps at FF before the
+A zero input delay therefore covers hold at every input, by at least 30.0 ps at FF before the
 8 ps hold uncertainty. Through the models, with the clk driver's transition, the worst input
-hold slack after that uncertainty is 10.24 ps in func mode at FF.
+hold slack after that uncertainty is 32.57 ps in func mode at FF.
 
 
 What was not checked
@@ -363,6 +363,6 @@ What was not checked
   markers in 16 rules that stock blocks also break are not judged.
 * The SRAM clock lead misses the plan's window at both corners for the far SRAMs (plan, SRAM
   clock lead). Hold at their inputs is met with hold buffers.
-* The views of this page were checked on run 16's layout. CI writes and checks them on every
-  build, but the figures here are run 16's.
+* The views of this page were written and checked on run 30's layout (``make views``, 33
+  minutes at 4 threads, and ``make views-check``). CI writes and checks them on every build.
 * The models are written in func mode only.
