@@ -100,12 +100,12 @@ M9     vertical    1.600  9.200    21.6   2.0     mesh and the block's supply pi
 =====  ==========  =====  =======  =====  ======  ==============================================
 
 The grid was planned for a static drop of at most 3% per rail inside the block. In the
-third whole sign-off run (run 23, layout of commit 09f854a) the testbench's workload drew
-229.5 mW at TT, 199.3 mW of it in the macros, and the static drop with ideal supplies at the
-M9 pins was 1.49% on VDD (10.5 mV) and 1.56% on VSS (10.9 mV). Both figures rest on the
+fourth whole sign-off run (run 31, layout of commit 9361852) the testbench's workload drew
+229.9 mW at TT, 199.3 mW of it in the macros, and the static drop with ideal supplies at the
+M9 pins was 1.45% on VDD (10.1 mV) and 1.50% on VSS (10.5 mV). Both figures rest on the
 SRAMs' typical-only views and the statement of work's macro power, so they are estimates.
 The drop of the chip's grid at the block's M9 pins adds to the block's own one for one, so
-the chip's budget for its grid at the block is the rail's budget less about 1.6%.
+the chip's budget for its grid at the block is the rail's budget less about 1.5%.
 
 
 Clock, reset and modes
@@ -356,13 +356,12 @@ hold slack after that uncertainty is 32.57 ps in func mode at FF.
 What was not checked
 --------------------
 
-* The current commit's layout (run 27) has not had a whole sign-off run. The last whole run
-  (run 23) failed the constraint audit and the slew check, both repaired since (runs/015).
 * Every slack, power and drop figure rests on the SRAMs' typical-only views.
-* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 141,911
-  markers in 16 rules that stock blocks also break are not judged.
-* The SRAM clock lead misses the plan's window at both corners for the far SRAMs (plan, SRAM
-  clock lead). Hold at their inputs is met with hold buffers.
-* The views of this page were written and checked on run 30's layout (``make views``, 33
-  minutes at 4 threads, and ``make views-check``). CI writes and checks them on every build.
-* The models are written in func mode only.
+* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 140,271
+  markers in 16 rules that stock blocks also break are not judged (run 31).
+* The SRAM clock lead misses the plan's window at FF for the far SRAMs (plan, SRAM clock
+  lead). Hold at their inputs is met with hold buffers.
+* The equivalence proofs hold scan_en at 0 and leave the scan outputs out. The scan chains
+  are covered by the shift simulation of the final netlist.
+* No flat timing of the block inside a chip was run. Hold there can come out a few ps worse
+  than in the block alone, and the block keeps 10.5 ps of hold slack at FF (run 31).
