@@ -36,6 +36,8 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 28    trials, to GR       n/a       n/a         n/a        n/a        0 to 27     n/a       n/a          016_overflow_density.rst
 29    GDS, trial F        n/a       +36.9       0          +13.8      0 tracks    0         n/a          016_overflow_density.rst
 30    GDS (clean clone)   9361852   +36.9       0          +13.8      0 tracks    0         73,473       016_overflow_density.rst
+31    sign-off of run 30  9361852   +47.5       0          +10.5      n/a         0         73,473       017_fourth_signoff.rst
+33    GDS (CI)            a780d03   +36.9       0          +13.8      0 tracks    0         73,473       017_fourth_signoff.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 15 to 22 carry the west input register. Run 15 ran on a working tree that was never
@@ -54,7 +56,9 @@ layout of commit 8c88617, whose hold figure counts the inputs' minimum delays 15
 Run 28 is six trials to global route on run 27's netlist at 8 threads, and run 29 the one of
 them that went on to the GDS (record 016). Run 30 is the flow of ``make signoff`` on a clean
 clone of 9361852, which takes run 29's settings into the floorplan script and the flow, and
-its routed database has the same SHA-1 as run 29's in the flow's log.
+its routed database has the same SHA-1 as run 29's in the flow's log. Run 31 is the fourth whole
+sign-off, the sign-off part of that ``make signoff``. Run 33 is ``make ci`` on a clean clone of a780d03 with an empty HOME, which passed in 51
+minutes.
 
 Runs 2 and 3 used the netlist of run 1. The overflow of run 3 is from a global-route
 trial on the placed design. Runs 10 and 12 are whole sign-off runs on the layouts of runs 9 and 11, with their own
