@@ -7,7 +7,7 @@ scan-enable trees in 97fe55f) and the floorplan of record 016. We cloned it into
 folder, linked build/ to an empty folder and ran ``make signoff SIGNOFF_ARGS=--record``
 (run 31 in the runs table). That target synthesizes, runs the flow at 8 threads (run 30),
 runs ``signoff run signoff/constance_qb.toml -j 8 --record`` and then the project's own
-checks. Every slack, power and drop
+checks. The release run followed in the same clone (run 32). Every slack, power and drop
 figure rests on the SRAMs' typical-only views and is an estimate.
 
 Run 31
@@ -111,11 +111,30 @@ it must.
 No input asks for hold beyond a zero input delay: the worst asks 30.2 ps less at FF. The
 figures are in the integration notes (Views).
 
+Run 32, release 1.0
+-------------------
+
+Right after run 31 and its own checks, in the same clone and build folder, we ran
+``signoff run signoff/constance_qb.toml -j 8 --release``. The clone's working tree differed
+from 9361852 only in runs/signoff.csv, as run 31 had written it. The run took 1 hour 49
+minutes and ended::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS constance_qb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+At the release bars the record check compares every recorded figure with runs/signoff.csv
+within 2%, and all 23 came out equal to run 31's (setup +47.511 ps, hold +10.451 ps, power
+229.88 mW, wire length 1,971,917 um). ``lock`` was again not applicable in the clone, and the
+main checkout's lock check stands in for it. Release 1.0 is therefore commit 9361852 with the
+layout of run 30. It carries the open items below, none of them a limit of the
+specification.
+
 CI
 ~~
 
 ``bash .ci/run`` on a clean clone of a780d03 with an empty HOME passed in 51 minutes (run
-33). Its layout is run 30's.
+33). Its layout is run 30's. The same on a clean clone of 06ee8f7, whose later changes are
+documents and records, passed in 50 minutes.
 
 Not checked, or open
 --------------------

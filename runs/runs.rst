@@ -37,6 +37,7 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 29    GDS, trial F        n/a       +36.9       0          +13.8      0 tracks    0         n/a          016_overflow_density.rst
 30    GDS (clean clone)   9361852   +36.9       0          +13.8      0 tracks    0         73,473       016_overflow_density.rst
 31    sign-off of run 30  9361852   +47.5       0          +10.5      n/a         0         73,473       017_fourth_signoff.rst
+32    release of run 30   9361852   +47.5       0          +10.5      n/a         0         73,473       017_fourth_signoff.rst
 33    GDS (CI)            a780d03   +36.9       0          +13.8      0 tracks    0         73,473       017_fourth_signoff.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
@@ -57,7 +58,8 @@ Run 28 is six trials to global route on run 27's netlist at 8 threads, and run 2
 them that went on to the GDS (record 016). Run 30 is the flow of ``make signoff`` on a clean
 clone of 9361852, which takes run 29's settings into the floorplan script and the flow, and
 its routed database has the same SHA-1 as run 29's in the flow's log. Run 31 is the fourth whole
-sign-off, the sign-off part of that ``make signoff``. Run 33 is ``make ci`` on a clean clone of a780d03 with an empty HOME, which passed in 51
+sign-off, the sign-off part of that ``make signoff``, and run 32 the release run
+(``signoff run signoff/constance_qb.toml --release``) that followed it in the same clone. Run 33 is ``make ci`` on a clean clone of a780d03 with an empty HOME, which passed in 51
 minutes.
 
 Runs 2 and 3 used the netlist of run 1. The overflow of run 3 is from a global-route

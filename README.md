@@ -15,15 +15,19 @@ and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
+**Release 1.0 is commit 9361852.** On a clean clone of it with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record` (run 31) and then
+`signoff run signoff/constance_qb.toml --release` (run 32) both ended in **SIGNOFF PASS**, 27
+and 28 classes passed, and the project's own checks passed between them. The release run
+took 1 hour 49 minutes and reproduced every recorded figure exactly
+([runs/017_fourth_signoff.rst](runs/017_fourth_signoff.rst)). The release carries the open
+items listed below, none of them a limit of the specification.
+
 The RTL was frozen at commit 8c0ca19 on a die of 403.812 x 289.440 um. After the freeze,
 every quote pin gained an input register and the output data registers a reset load, each
 for a reason from a report or a review (plan, Changes after the freeze).
 
-The fourth whole sign-off run (run 31, `make signoff SIGNOFF_ARGS=--record` on a clean clone
-of commit 9361852 with an empty build folder) ended in **SIGNOFF PASS** with 27 classes
-passed, and the project's own checks passed after it
-([runs/017_fourth_signoff.rst](runs/017_fourth_signoff.rst)). The commits after 9361852
-change only documents, records, the layout picture, runs/signoff.csv (as run 31 wrote it) and
+The commits after 9361852 change only documents, records, the layout picture, runs/signoff.csv (as run 31 wrote it) and
 the figures in the pending list's project row. The flow reads none of them.
 
 Closed since the third sign-off (run 23):
@@ -83,6 +87,7 @@ Open or unchecked:
 | Power, workload, TT | | 229.9 mW, 199.3 of it in the macros (estimate) | 9361852, run 31 |
 | DRC, LVS, equivalence, gate simulation | pass | pass | 9361852, run 31 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | 9361852, run 31 |
+| Release run | SIGNOFF PASS at the release bars | SIGNOFF PASS, 28 passed, every recorded figure within 2% (all equal) | 9361852, run 32 |
 
 Runs and their records are in [runs/](runs/runs.rst).
 
