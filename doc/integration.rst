@@ -164,8 +164,8 @@ estimate.
 
 In shift mode scan_en is held at 1 and clk runs at 4.0 ns on the same tree. Every port
 then has a budget of 1.6 ns from the same mean arrival, and rst_n keeps its bound of one
-functional period. Each of the 16 chains holds about 1,250 flops, so a load takes about
-5 us.
+functional period. The 16 chains hold 1,270 to 1,302 flops each on run 31's final netlist,
+so a load takes 1,302 shift cycles, 5.2 us.
 
 What the chip's clock must give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
