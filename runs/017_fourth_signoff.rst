@@ -133,8 +133,8 @@ CI
 ~~
 
 ``bash .ci/run`` on a clean clone of a780d03 with an empty HOME passed in 51 minutes (run
-33). Its layout is run 30's. The same on a clean clone of 06ee8f7, whose later changes are
-documents and records, passed in 50 minutes.
+33). Its layout is run 30's. The same on clean clones of 06ee8f7 and 56c385f, whose later
+changes are documents and records, passed in 50 and 53 minutes.
 
 Not checked, or open
 --------------------
