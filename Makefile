@@ -8,6 +8,7 @@ SIGNOFF_ARGS ?=
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/margins.mk
 include scripts/scripts.mk
 include tools/sim.mk
 
@@ -51,7 +52,7 @@ equiv-final: eco
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_SCAN=1
 
 # everything CI runs, in order
-ci: test synth place check-floorplan early check-slack equiv-placed route finish eco check-keepout check-chains check-chains-broken check-route equiv-final views views-check views-check-broken layout-picture
+ci: test synth place check-floorplan early check-slack equiv-placed route finish eco check-keepout check-chains check-chains-broken power-breakdown-broken hold-margins-broken check-route equiv-final views views-check views-check-broken layout-picture
 
 # the project's own checks on the finished layout, the ECO's
 own-checks: eco
@@ -62,6 +63,8 @@ own-checks: eco
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-chains
 	$(MAKE) --no-print-directory check-chains-broken
+	$(MAKE) --no-print-directory power-breakdown-broken
+	$(MAKE) --no-print-directory hold-margins-broken
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-keepout
 

@@ -157,3 +157,91 @@ check-chains-broken:
 	  test $$status -eq 1 && grep -q "^FAIL  over the bound and not named in the 'sram_chain_rule' row: sram_clock_14_1$$" \
 	    $(CHAIN_BROKEN_DIR)/pending.log && \
 	  echo "check-chains fails on the ECO's layout when the pending row leaves out sram_clock_14_1, as it must"
+
+# Error of the repairs' slack estimates against the finished layout and the sign-off, from the
+# endpoint tables that make margins-tables writes (hold at FF, setup at SS)
+MARGINS_DIR ?= build/margins
+HOLD_MARGINS_TABLES ?= --tree $(MARGINS_DIR)/4_cts.tsv --global-route $(MARGINS_DIR)/5_1_grt.tsv \
+  --final $(MARGINS_DIR)/6_final.tsv --signoff $(MARGINS_DIR)/signoff_fast.tsv $(MARGINS_DIR)/signoff_slow.tsv
+HOLD_MARGINS_CASES = tests/cases/hold_margins
+HOLD_MARGINS_BROKEN_DIR = build/scripts/hold_margins_broken
+
+.PHONY: hold-margins hold-margins-broken
+
+hold-margins:
+	$(PYTHON) scripts/hold_margins.py $(HOLD_MARGINS_TABLES)
+
+# The report must come out of four copies of a valid table, and fail on a table with a garbled
+# slack, on one with an unknown column, on a missing table and on tables with no endpoint in common
+hold-margins-broken:
+	@mkdir -p $(HOLD_MARGINS_BROKEN_DIR)
+	@valid=$(HOLD_MARGINS_CASES)_valid.tsv; \
+	  $(PYTHON) scripts/hold_margins.py --tree $$valid --global-route $$valid --final $$valid --signoff $$valid \
+	    > $(HOLD_MARGINS_BROKEN_DIR)/valid.log || { cat $(HOLD_MARGINS_BROKEN_DIR)/valid.log; \
+	    echo "hold-margins-broken: the report failed on the valid table"; exit 1; }
+	@set -e; valid=$(HOLD_MARGINS_CASES)_valid.tsv; \
+	  for case in garbled columns missing elsewhere; do \
+	    table=$(HOLD_MARGINS_CASES)_$$case.tsv; \
+	    case $$case in \
+	      garbled) expect="FAIL  $$table: line 4: hold_fast '17.O7' is not a slack";; \
+	      columns) expect="FAIL  $$table: line 1: cannot read the columns hold_ff setup_slow";; \
+	      missing) expect="FAIL  $$table: cannot be read (No such file or directory)";; \
+	      elsewhere) expect="FAIL  the four tables have no endpoint in common";; \
+	    esac; \
+	    log=$(HOLD_MARGINS_BROKEN_DIR)/$$case.log; \
+	    $(PYTHON) scripts/hold_margins.py --tree $$valid --global-route $$valid --final $$table --signoff $$valid \
+	      > $$log && status=0 || status=$$?; \
+	    grep "^FAIL" $$log; \
+	    test $$status -eq 1 && grep -qxF "$$expect" $$log && grep -qx "hold-margins: FAIL" $$log || \
+	      { echo "hold-margins-broken: the $$case case did not fail as it must (exit status $$status)"; exit 1; }; \
+	    echo "hold-margins fails on the $$case table, as it must"; \
+	  done
+
+# Power and area of the finished layout's cells by group, from the power table, report and activity
+# of the sign-off run in POWER_SIGNOFF. The stage DEFs and the SPEF written before the routed ECO
+# tell which repair added each hold buffer.
+POWER_SIGNOFF ?= build/signoff/constance_qb
+POWER_DEF ?= $(ECO_RESULTS)/6_final.def
+POWER_STAGES ?= $(LAYOUT_RESULTS)
+POWER_OUT_DIR ?= build/scripts
+POWER_BROKEN_DIR ?= build/scripts/power_breakdown_broken
+POWER_CASES = tests/cases/power_breakdown
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py $(addprefix --lef ,$(LAYOUT_LEFS))
+
+.PHONY: power-breakdown power-breakdown-broken
+
+power-breakdown:
+	@for file in $(POWER_SIGNOFF)/report.json $(POWER_SIGNOFF)/power/instances.tsv \
+	  $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_DEF); do \
+	  test -f $$file || { echo "power-breakdown: no $$file"; exit 1; }; done
+	$(POWER_BREAKDOWN) --power $(POWER_SIGNOFF)/power/instances.tsv --report $(POWER_SIGNOFF)/report.json \
+	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --def $(POWER_DEF) \
+	  --place-def $(POWER_STAGES)/3_place.def --cts-def $(POWER_STAGES)/4_cts.def \
+	  --route-def $(POWER_STAGES)/5_route.def --pre-eco-names $(POWER_STAGES)/5_2_route_pre_eco.spef \
+	  --out $(POWER_OUT_DIR)/power_breakdown.txt --csv $(POWER_OUT_DIR)/power_breakdown.csv
+
+# The breakdown must come out of the small layout in tests/cases, and must fail on its power table
+# with a garbled line and with a column gone, on its DEF without NETS and cut short, and on a copy
+# of the layout without hold buffers
+POWER_CASE = $(POWER_BREAKDOWN) --report $(POWER_CASES)/report.json --activity $(POWER_CASES)/activity.tcl \
+  --cts-def $(POWER_CASES)/cts.def --pre-eco-names $(POWER_CASES)/pre_eco.list
+
+power-breakdown-broken:
+	@mkdir -p $(POWER_BROKEN_DIR)
+	@$(POWER_CASE) --power $(POWER_CASES)/instances.tsv --def $(POWER_CASES)/final.def \
+	  --route-def $(POWER_CASES)/final.def > $(POWER_BROKEN_DIR)/good.log || \
+	  { cat $(POWER_BROKEN_DIR)/good.log; echo "power-breakdown-broken: the breakdown failed on the good case"; exit 1; }
+	@echo "power-breakdown gives a breakdown of the good case"
+	@failed=0; \
+	for case in "instances_garbled.tsv final.def final.def line 5: 5 fields, the header has 6" \
+	  "instances_no_leakage.tsv final.def final.def no column leakage_w in the header" \
+	  "instances.tsv final_no_nets.def final.def no NETS section" \
+	  "instances.tsv final_truncated.def final.def the file ends inside NETS" \
+	  "instances_no_hold.tsv final_no_hold.def final_no_hold.def group 'hold buffers' is empty"; do \
+	  set -- $$case; power=$$1; def=$$2; route=$$3; shift 3; message="$$*"; log=$(POWER_BROKEN_DIR)/$${def%.def}_$${power%.tsv}.log; \
+	  $(POWER_CASE) --power $(POWER_CASES)/$$power --def $(POWER_CASES)/$$def --route-def $(POWER_CASES)/$$route > $$log; \
+	  status=$$?; tail -n 2 $$log; \
+	  if test $$status -eq 1 && grep -qF "$$message" $$log && grep -q "^power-breakdown: FAIL" $$log; then \
+	    echo "power-breakdown fails on $$power with $$def, as it must"; \
+	  else echo "power-breakdown-broken: no failure on $$power with $$def, status $$status"; failed=1; fi; \
+	done; exit $$failed
