@@ -44,17 +44,22 @@ check-route: eco
 	$(MAKE) --no-print-directory eco-slack | grep "^slack 6_final" > $(LAYOUT_HOME)/final_slack.log
 	$(PYTHON) scripts/check_route.py --drc $(LAYOUT_HOME)/reports/asap7/constance_qb/base/5_route_drc.rpt \
 	  --slack $(LAYOUT_HOME)/final_slack.log --pending signoff/pending
+ifeq ($(CHAIN_ECO),1)
 	$(PYTHON) scripts/check_route.py --drc $(LAYOUT_HOME)/reports/asap7/constance_qb/eco/6_0_eco_drc.rpt \
 	  --slack $(LAYOUT_HOME)/final_slack.log --pending signoff/pending
+endif
 
-# the final netlist against the RTL
-equiv-final: eco
-	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_SCAN=1
+# the final netlist against the RTL, with the RVT logic of the routed ECO's threshold swap
+EQ_RVT_LIBERTY = $(addprefix $(SYNTH_LIB_DIR)/,asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib \
+  asap7sc7p5t_AO_RVT_SS_nldm_211120.lib asap7sc7p5t_OA_RVT_SS_nldm_211120.lib)
+equiv-final: eco $(EQ_RVT_LIBERTY)
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_RESULTS)/6_final.v EQ_SCAN=1 \
+	  EQ_LIBERTY="$(SYNTH_LIBERTY) $(SYNTH_DRIVER_LIBERTY) $(EQ_RVT_LIBERTY)"
 
 # everything CI runs, in order
-ci: test synth place check-floorplan early check-slack equiv-placed route finish eco check-keepout check-chains check-chains-broken power-breakdown-broken hold-margins-broken check-route equiv-final views views-check views-check-broken layout-picture
+ci: test synth place check-floorplan early check-slack equiv-placed route finish eco check-keepout check-chains check-chains-broken power-breakdown-broken hold-margins-broken scan-links-broken check-route clock-report-broken equiv-final views views-check views-check-broken layout-picture
 
-# the project's own checks on the finished layout, the ECO's
+# the project's own checks on the finished layout
 own-checks: eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory xcheck
@@ -65,13 +70,16 @@ own-checks: eco
 	$(MAKE) --no-print-directory check-chains-broken
 	$(MAKE) --no-print-directory power-breakdown-broken
 	$(MAKE) --no-print-directory hold-margins-broken
+	$(MAKE) --no-print-directory scan-links
+	$(MAKE) --no-print-directory scan-links-broken
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-keepout
 
-# whole sign-off on the finished layout, the ECO's, then the project's own checks
+# whole sign-off on the finished layout, then the power breakdown and the project's own checks
 signoff: synth eco
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory latency-figures LATENCY_REPORT=build/signoff/constance_qb/report.json
+	$(MAKE) --no-print-directory power-breakdown
 	$(MAKE) --no-print-directory own-checks
 
 # the small picture at the head of the README, from the latest layout picture

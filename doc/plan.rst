@@ -596,8 +596,10 @@ left no such stretch, so the script added none, and in run 23 no cell lay farthe
 Clocking and scan
 -----------------
 
-The block has one clock tree, from ``clk``, built of BUFx12f alone and routed as clock
-nets on M5 to M7, the layers its wire estimate assumes. Clock gates (ICGx2 behind
+The block has one clock tree, from ``clk``, built of BUFx4f, BUFx6f and BUFx12f and routed
+as clock nets on M5 to M7, the layers its wire estimate assumes. Up to release 1.2 it was built
+of BUFx12f alone; the tree builder now gives the leaves with small loads the smaller buffers
+(runs/022). Clock gates (ICGx2 behind
 ``clock_gate``) sit on the large register groups: the queue entries, the merge stage 1 and
 merged-row registers, the due register, the response stages and the counters. Their test
 enable is scan_en, so every gated flop shifts in shift mode.
@@ -638,7 +640,13 @@ Every flop except the two synchronizer flops becomes a scan flop of the same dri
 for nearly all) after the floorplan. Sixteen chains are stitched by location after global
 placement, and stitched again along the tree's leaves once the tree is built, because a
 link into a flop clocked later than the one before it misses hold by the skew (Q to SI has
-no logic). In run 23 (commit 09f854a) the chains held 1,274 to 1,306 of the 20,578 scan
+no logic). The stitching rule is that a chain takes whole leaves, flop after flop within a
+leaf, and takes the leaves behind one clock gate one after another, so that it enters each
+gate's group once where the strips allow. A link between two gates loses the common clock
+path down to the gates, and with it the derates' credit: in release 1.2, whose chains took
+leaves by place alone, 672 of the 860 links between gates carried 1,032 hold buffers, against
+674 buffers on the 19,540 links inside a leaf. Chains are still cut into strips of equal flop
+count at leaf boundaries, so their lengths stay within one leaf of each other. In run 23 (commit 09f854a) the chains held 1,274 to 1,306 of the 20,578 scan
 flops, so the longest load takes 1,306 cycles, 5.2 us at the 4.0 ns shift clock. scan_en
 gets two buffer trees of its own, one for the flops' SE pins and one for the clock gates'
 test enables. Run 23 found 13 pins over the 320 ps slew limit on one net of the clock
@@ -1071,7 +1079,8 @@ Timing budgets
    * - macro read
      - 240 ps clock to data with the derate, 50 ps setup (estimate)
    * - SLVT cells
-     - at most 28% of cells, with flops and the clock tree on LVT
+     - at most 28% of cells, with flops and the clock tree on LVT; logic with setup to spare
+       goes to LVT and RVT in the routed ECO (Timing margins)
 
 The macro read leaves about 853 - 240 - 26 = 587 ps plus the SRAM's clock lead L (at
 least 21 ps at SS by the plan's window; the 637 ps first given here assumed L = 50 ps),
@@ -1082,6 +1091,102 @@ The response row leaves a bank's merged-row register and reaches the east output
 register in one cycle when the read slot fell at edge 4, over as much as 375 um from the
 far slice of a west bank, with 512 bits abreast. We expect these three paths to set the
 clock.
+
+
+Timing margins
+--------------
+
+Hold is repaired three times on the way to the routed layout, each time on the best estimate
+then at hand: after the tree on placement parasitics, after global route on the global routes,
+and in the routed ECO on the flow's extraction. Each of the first two repairs pads an endpoint
+up to its margin, and a buffer added on a pessimistic estimate stays in the layout. The margins
+follow from the endpoint tables of release 1.2 (make margins-tables and make hold-margins,
+runs/022), which give every endpoint's hold slack at FF and setup slack at SS at each repair's
+view, on the flow's extraction of the finished layout and on the sign-off's own extraction.
+Endpoints whose driver changed after the stage are left out, and only the endpoints that the
+stage left near its target count (hold under 30 ps, setup under 60 ps).
+
+.. list-table:: Estimate error on release 1.2, ps (later slack less the stage's; negative is optimistic)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Comparison
+     - endpoints
+     - 1st percentile
+     - 0.1th percentile
+     - worst
+     - margin
+   * - hold at FF, sign-off against flow extraction
+     - 18,913
+     - -2.63
+     - -3.65
+     - -5.43
+     - routed ECO 6
+   * - hold at FF, flow extraction against after the tree
+     - 18,853
+     - -3.52
+     - -6.37
+     - -9.43
+     - tree 10
+   * - hold at FF, flow extraction against after global route
+     - 18,743
+     - -3.48
+     - -7.02
+     - -12.20
+     - global route 10
+   * - setup at SS, sign-off against flow extraction
+     - 105
+     - +3.07
+     - +3.00
+     - +3.00
+     - (routed ECO 32)
+   * - the same on trial 2 of release 1.3, after the threshold swap
+     - 1,211
+     - -2.19
+     - -12.80
+     - -12.81
+     - routed ECO 48
+   * - setup at SS, sign-off against after the tree
+     - 46
+     - -1.01
+     - -8.45
+     - -9.28
+     - tree 45
+   * - setup at SS, sign-off against after global route
+     - 236
+     - +1.69
+     - -4.40
+     - -4.40
+     - global route 40
+
+The routed ECO is the last repair, so its hold margin must cover the whole gap between the
+flow's extraction and the sign-off's: the worst seen, 5.4 ps, rounded up to 6 ps. The two
+repairs on estimates aim that far plus the estimate's optimism at the 1st percentile, 6 + 3.5
+= 10 ps each. The one endpoint in a hundred that the estimate flatters further is caught by
+the routed ECO, which costs a few buffers there, where a margin at the worst error (12 ps and
+more) would pad every endpoint by the tail of a few. Up to release 1.2 both repairs used 15
+ps, set after 10 ps once left a 4 ps miss at an SRAM input, and the routed ECO mended only
+what failed.
+
+The setup target is +35 ps at the sign-off (SS). On release 1.2 the sign-off read at least
+3.0 ps more setup slack than the flow's extraction on every endpoint near the limit, which
+would give the routed ECO 35 - 3 = 32 ps. Once the threshold swap had brought a thousand
+endpoints near the limit (trial 2 in runs/022), the sign-off read up to 12.8 ps less than the
+extraction on some of them, so the routed ECO, the hold buffers' takeback and the swap hold
+35 + 12.8, rounded to 48 ps, on the extraction. The two earlier repairs hold 35 ps plus the
+worst by which their estimate flattered the sign-off: 45 ps after the tree (one endpoint sets it, and the tree
+stage's figures mix in the later repairs' changes, so it is the weakest figure) and 40 ps
+after global route. Every hold repair keeps the setup margin of its stage, so a hold buffer
+cannot take a path below it, which is what two buffers did in release 1.1 (runs/021).
+
+On the routed layout a hold buffer is taken out again where the hold slack behind it, less its
+own delay at FF, stays at 6 ps or more on the extraction and the setup through its driver
+stays at 48 ps or more (or only gains). A logic cell moves to the next higher threshold of the
+same size (SLVT to LVT, then LVT to RVT) where the setup through it stays at 48 ps or more after
+the swap and its output's edge stays within 120 ps at SS; a scan flop of drive 2 to 4 goes to
+SDFHx1 on the same terms and where the hold at its inputs stays at 6 ps. Flops, clock gates and
+the clock tree stay on LVT. A slow RVT edge on a long wire read 37 ps later at the sign-off
+than on the flow's extraction in trial 4, which is why the edge is bounded as well.
 
 
 Reference model and directed cases

@@ -10,15 +10,19 @@ export DESIGN_NICKNAME = constance_qb
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/constance_qb.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/constance_qb_func.sdc
 
-# Flops and clock cells are LVT and paths take SLVT where they need it. The RVT buffers are read
-# only for the port drivers that the constraints name, and are kept out of the netlist.
+# Flops and clock cells are LVT and paths take SLVT where they need it. The RVT logic is read
+# for the routed ECO's threshold swap and the port drivers that the constraints name; the repairs
+# never pick it.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(ADDITIONAL_LIBS)
+RVT_LIB_FILES = $(foreach group,AO_RVT_$(1)_nldm_211120 INVBUF_RVT_$(1)_nldm_220122 OA_RVT_$(1)_nldm_211120 \
+  SIMPLE_RVT_$(1)_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call RVT_LIB_FILES,SS) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call RVT_LIB_FILES,FF) $(ADDITIONAL_LIBS)
 
 # The platform sets this list after the design's settings, so ours overrides it. Flops and
 # clock gates stay on LVT but free for sizing, and DFFHQx4 has no scan twin.
@@ -59,7 +63,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # ends and run on a wide rule on M6 and M7 with hops of up to 150 um, so that the far SRAMs lead
 # as well as the near ones (plan, SRAM clock lead).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_LEAD_FAST = 80
 export SRAM_CLOCK_LEAD_SLOW = 130
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
@@ -69,8 +73,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 
-# Hold is repaired on estimates; 10 ps of margin left a 4 ps miss at an SRAM input once extracted.
-export HOLD_SLACK_MARGIN = 15
+# Hold margins of the repairs after the tree and after global route, and the setup margin that
+# every repair keeps (plan, Timing margins)
+export CTS_HOLD_SLACK_MARGIN = 10
+export CTS_SETUP_SLACK_MARGIN = 45
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 40
 
 # routing
 # Signals stay on M2 to M7 (the specification's top layer). Clock nets that reach no register
@@ -81,11 +89,26 @@ export HOLD_SLACK_MARGIN = 15
 # antenna rules, so there is nothing to repair.
 export CLOCK_TRUNK_MIN_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/chain_nets.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ECO on the routed database: port buffers that the placement repair folded into logic, then
 # setup and hold mended on the extracted parasitics (flow/route_eco.tcl)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
+# The routed ECO's margins, which a hold buffer must also leave to be taken out, and the margins
+# of the threshold swap and the flops' sizing (plan, Timing margins)
+export ECO_SETUP_MARGIN = 48
+export ECO_HOLD_MARGIN = 6
+export TAKEBACK_HOLD_MARGIN = 6
+export TAKEBACK_SETUP_MARGIN = 48
+export VT_SWAP_SETUP_MARGIN = 48
+export VT_SWAP_SLEW = 120
+export FLOP_SIZING_SETUP_MARGIN = 48
+# Fill of every flavour, since the fill beside an RVT cell must be RVT
+export FILL_CELLS = $(foreach flavor,L R,$(addsuffix $(flavor),$(FILL_CELLS_T)))
+# The RVT cells come into the database only here: read from the start, their LEF changed the
+# placement (runs/022).
+export VT_SWAP_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

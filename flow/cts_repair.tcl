@@ -26,7 +26,13 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# Spare setup slack goes to power and area first, down to the setup margin, and the repair
+# then mends setup and hold with this stage's own margins (the global-route repair reads
+# SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN).
 set_dont_use $::env(DONT_USE_CELLS)
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing_helper
 detailed_placement
 utl::info FLW 931 "Placement violations after repair [check_placement -verbose]."

@@ -2,9 +2,9 @@
 #
 # A switching port must meet a buffer, not logic. The placement repair rebuilds logic cones and
 # may fold a port buffer into a gate, and mending that earlier moved the whole design (runs/007),
-# so every port that meets logic gets its buffer back here, on the routed layout. Setup is then
-# held to ECO_SETUP_MARGIN ps on the extracted parasitics, because the flow's extraction has read
-# up to about 8 ps more optimistic than the sign-off extraction, and hold is mended where it fails.
+# so every port that meets logic gets its buffer back here, on the routed layout. Surplus hold
+# buffers are then taken out, setup is held to ECO_SETUP_MARGIN and hold to ECO_HOLD_MARGIN on
+# the extracted parasitics (plan, Timing margins), and cells with setup to spare move to LVT.
 # Only new and changed cells move; the wires of the nets that touch them are destroyed and routed
 # again, incrementally. The database before the ECO is kept as 5_2_route_pre_eco.odb, so that the
 # ECO can be run again on its own.
@@ -15,6 +15,7 @@ proc eco_env { name default } {
 }
 
 set eco_setup_margin [eco_env ECO_SETUP_MARGIN 16]
+set eco_hold_margin [eco_env ECO_HOLD_MARGIN 0]
 set eco_port_buffer [eco_env ECO_PORT_BUFFER BUFx4_ASAP7_75t_L]
 set eco_dir [file dirname [file normalize [info script]]]
 set eco_block [ord::get_db_block]
@@ -41,12 +42,18 @@ proc eco_extract { name } {
   }
 }
 
-# Placement of every cell before the ECO, to find what changed after it
+# Placement of every cell before the ECO, to find what changed after it. A cell that only takes
+# another threshold flavour keeps its footprint and pins, so the flavour is left out.
+proc eco_footprint { inst } {
+  regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
+  return $footprint
+}
+
 proc eco_snapshot { block } {
   set state [dict create]
   foreach inst [$block getInsts] {
     set loc [$inst getLocation]
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+    dict set state [$inst getName] [list [eco_footprint $inst] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
   }
   return $state
 }
@@ -108,11 +115,17 @@ repair_design -slew_margin 10 -verbose
 utl::info FLW 978 "ECO: slew slack [format %.2f [sta::max_slew_check_slack]] ps with scan_en free, after repair."
 set_case_analysis 0 [get_ports scan_en]
 
+source $eco_dir/hold_takeback.tcl
+
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning -verbose
-# Hold is repaired only where it fails: padding near-misses here would cost setup
-if { [sta::worst_slack -min -corner fast] < 0 || [sta::worst_slack -min -corner slow] < 0 } {
-  repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
+
+# The last hold repair, so its margin covers the sign-off's extraction against this one
+if { [sta::worst_slack -min -corner fast] < $eco_hold_margin || [sta::worst_slack -min -corner slow] < $eco_hold_margin } {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
 }
+
+source $eco_dir/vt_swap.tcl
+source $eco_dir/flop_sizing.tcl
 
 # Legalize only new and changed cells
 set eco_locked {}
@@ -120,7 +133,7 @@ foreach inst [$eco_block getInsts] {
   set name [$inst getName]
   if { ![dict exists $eco_before $name] } { continue }
   set loc [$inst getLocation]
-  set now [list [[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+  set now [list [eco_footprint $inst] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
   if { $now eq [dict get $eco_before $name] && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend eco_locked $inst
@@ -136,7 +149,7 @@ set eco_nets [dict create]
 foreach inst [$eco_block getInsts] {
   set name [$inst getName]
   set loc [$inst getLocation]
-  set now [list [[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+  set now [list [eco_footprint $inst] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
   if { [dict exists $eco_before $name] && $now eq [dict get $eco_before $name] } { continue }
   incr eco_changed
   foreach iterm [$inst getITerms] {
@@ -145,6 +158,10 @@ foreach inst [$eco_block getInsts] {
   }
 }
 foreach bterm $eco_ports { dict set eco_nets [[$bterm getNet] getName] [$bterm getNet] }
+foreach name $::takeback_nets {
+  set net [$eco_block findNet $name]
+  if { $net ne "NULL" } { dict set eco_nets $name $net }
+}
 set eco_removed 0
 dict for {name inst_state} $eco_before {
   if { [$eco_block findInst $name] eq "NULL" } { incr eco_removed }

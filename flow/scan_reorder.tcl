@@ -1,9 +1,12 @@
-# Scan chains stitched again along the clock tree's leaves
+# Scan chains stitched again along the clock tree's leaves and gates
 #
 # Chains stitched by place alone cross from one leaf of the tree to the next at every other flop,
 # and a link whose capturing flop is clocked later than its launching one misses hold by the skew
-# (Q to SI has no logic). Here each chain takes whole leaf clusters, flop after flop within one
-# leaf, so only the hops between leaves can miss.
+# (Q to SI has no logic). Each chain takes whole leaf clusters, flop after flop within one leaf.
+# A hop between two clock gates also loses the common clock path down to the gates, and with it
+# the derates' credit: in release 1.2 four in five such hops carried hold buffers, against one in
+# thirty links inside a leaf. So the leaves behind one gate are visited one after another, and a
+# chain enters each gate's group once where the strips allow.
 
 set block [ord::get_db_block]
 
@@ -86,9 +89,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Leaves in order of their centres' x, cut into strips of equal flop count, one a chain
-set ranked {}
-dict for {leaf members} $leaves {
+# The clock gate above each leaf, walking up through the tree's buffers. Leaves with no gate
+# above them form a group each.
+proc leaf_group { net } {
+  set leaf [$net getName]
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } { return $leaf }
+    set cell [[[$driver getInst] getMaster] getName]
+    if { [string match ICG* $cell] } { return [[$driver getInst] getName] }
+    if { ![regexp {^(BUF|INV|CKINV)} $cell] } { return $leaf }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net eq "NULL" } { return $leaf }
+  }
+}
+
+proc centroid { members } {
   set sum_x 0
   set sum_y 0
   foreach member $members {
@@ -96,9 +112,26 @@ dict for {leaf members} $leaves {
     incr sum_y [lindex $member 2]
   }
   set count [llength $members]
-  lappend ranked [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] $count $members]
+  list [expr { $sum_x / $count }] [expr { $sum_y / $count }]
 }
-set ranked [lsort -integer -index 0 $ranked]
+
+# Groups in order of their centres' x, each group's leaves together, cut into strips of equal
+# flop count, one a chain. A group is split only where a strip ends.
+set groups [dict create]
+dict for {leaf members} $leaves {
+  dict lappend groups [leaf_group [$block findNet $leaf]] [list {*}[centroid $members] [llength $members] $members]
+}
+set group_ranked {}
+dict for {group group_leaves} $groups {
+  set flops [concat {*}[lmap leaf $group_leaves { lindex $leaf 3 }]]
+  lappend group_ranked [list [lindex [centroid $flops] 0] $group [lsort -integer -index 0 $group_leaves]]
+}
+set ranked {}
+foreach entry [lsort -integer -index 0 $group_ranked] {
+  foreach leaf [lindex $entry 2] {
+    lappend ranked [list {*}$leaf [lindex $entry 1]]
+  }
+}
 set strips [lrepeat $chains {}]
 set done 0
 foreach leaf $ranked {
@@ -107,26 +140,38 @@ foreach leaf $ranked {
   incr done [lindex $leaf 2]
 }
 
-# Each chain runs up the west half of its strip and down the east half, so that it starts and
-# ends at the south edge. Within a leaf the next flop is the nearest one left.
+# Each chain runs up the west half of its strip and down the east half, group by group, so that
+# it starts and ends at the south edge. Within a group the next leaf is the nearest one left, and
+# within a leaf the next flop.
 foreach iterm [lmap inst [$block getInsts] { expr { [is_scan_flop $inst] ? [$inst findITerm SI] : [continue] } }] {
   $iterm disconnect
 }
 set lengths {}
 set hops 0
+set gate_hops 0
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set strip [lindex $strips $chain]
-  set count [tcl::mathop::+ 0 {*}[lmap leaf $strip { lindex $leaf 2 }]]
+  set parts [dict create]
+  foreach leaf $strip {
+    dict lappend parts [lindex $leaf 4] $leaf
+  }
+  set units {}
+  dict for {group part} $parts {
+    set flops [concat {*}[lmap leaf $part { lindex $leaf 3 }]]
+    lappend units [list {*}[centroid $flops] [llength $flops] $part]
+  }
+  set units [lsort -integer -index 0 $units]
+  set count [tcl::mathop::+ 0 {*}[lmap unit $units { lindex $unit 2 }]]
   set west {}
   set east {}
   set seen 0
-  foreach leaf $strip {
-    if { 2 * $seen + [lindex $leaf 2] <= $count } {
-      lappend west $leaf
+  foreach unit $units {
+    if { 2 * $seen + [lindex $unit 2] <= $count } {
+      lappend west $unit
     } else {
-      lappend east $leaf
+      lappend east $unit
     }
-    incr seen [lindex $leaf 2]
+    incr seen [lindex $unit 2]
   }
   set order [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
 
@@ -135,27 +180,43 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
   set previous [lindex $heads $chain]
   set length 0
-  foreach leaf $order {
-    set left [lindex $leaf 3]
-    while { [llength $left] > 0 } {
+  foreach unit $order {
+    set unit_leaves [lindex $unit 3]
+    while { [llength $unit_leaves] > 0 } {
       set nearest 0
       set nearest_distance -1
       set index 0
-      foreach member $left {
-        set distance [expr { abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) }]
+      foreach leaf $unit_leaves {
+        set distance [expr { abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y) }]
         if { $nearest_distance < 0 || $distance < $nearest_distance } {
           set nearest $index
           set nearest_distance $distance
         }
         incr index
       }
-      lassign [lindex $left $nearest] flop x y
-      set left [lreplace $left $nearest $nearest]
-      [$flop findITerm SI] connect $previous
-      set previous [[$flop findITerm QN] getNet]
-      incr length
+      set left [lindex $unit_leaves $nearest 3]
+      set unit_leaves [lreplace $unit_leaves $nearest $nearest]
+      while { [llength $left] > 0 } {
+        set nearest 0
+        set nearest_distance -1
+        set index 0
+        foreach member $left {
+          set distance [expr { abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) }]
+          if { $nearest_distance < 0 || $distance < $nearest_distance } {
+            set nearest $index
+            set nearest_distance $distance
+          }
+          incr index
+        }
+        lassign [lindex $left $nearest] flop x y
+        set left [lreplace $left $nearest $nearest]
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        incr length
+      }
+      incr hops
     }
-    incr hops
+    incr gate_hops
   }
   lappend lengths $length
 
@@ -186,4 +247,5 @@ while { $again } {
   }
 }
 puts "Stitched $chains scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops\
-  along [dict size $leaves] clock leaves, [expr { $hops - $chains }] hops between leaves; removed $removed idle buffers."
+  along [dict size $leaves] clock leaves in [dict size $groups] gate groups, [expr { $hops - $chains }] hops between leaves,\
+  [expr { $gate_hops - $chains }] between groups; removed $removed idle buffers."

@@ -44,7 +44,10 @@ foreach vt { LVT SLVT } {
     read_liberty $lib_dir/asap7sc7p5t_[subst $group]
   }
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+foreach group { AO_RVT_${tag}_nldm_211120.lib.gz INVBUF_RVT_${tag}_nldm_220122.lib.gz
+  OA_RVT_${tag}_nldm_211120.lib.gz SIMPLE_RVT_${tag}_nldm_211120.lib.gz } {
+  read_liberty $lib_dir/asap7sc7p5t_[subst $group]
+}
 read_liberty $::env(VIEW_LIB)
 
 # Pins and supplies of the model, and its hold checks at the table's first clock transition

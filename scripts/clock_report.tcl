@@ -57,7 +57,10 @@ foreach { corner tag } { slow SS fast FF } {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
   }
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_RVT_${tag}_nldm_211120.lib.gz
   read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_RVT_${tag}_nldm_211120.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_RVT_${tag}_nldm_211120.lib.gz
   read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
   read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
 }

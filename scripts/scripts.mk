@@ -85,7 +85,7 @@ pin-table-broken:
 # sign-off run read, whose SHA-256 its report lists among the inputs. Run it after the sign-off
 # and the views.
 HAND_OFF_REPORT ?= build/signoff/constance_qb/report.json
-HAND_OFF_GDS ?= build/views/constance_qb.gds build/flow/results/asap7/constance_qb/eco/6_final.gds
+HAND_OFF_GDS ?= build/views/constance_qb.gds $(ECO_GDS)
 HAND_OFF_BROKEN_DIR = build/scripts/hand_off_broken
 
 hand-off-gds:
@@ -119,9 +119,8 @@ hand-off-gds-broken:
 # for at most CHAIN_ALLOWANCE um per pin, for the pin access (plan, SRAM clock structure). The DEF
 # is the ECO stage's. Nets over the bound pass only where the pending list's sram_chain_rule row
 # names each of them.
-CHAIN_DEF ?= build/flow/results/asap7/constance_qb/eco/6_final.def
+CHAIN_DEF ?= $(ECO_RESULTS)/6_final.def
 CHAIN_ALLOWANCE ?= 1.0
-CHAIN_BROKEN_DEF ?= build/flow/results/asap7/constance_qb/base/6_final.def
 CHAIN_BROKEN_DIR = build/scripts/check_chains_broken
 CHAIN_CHECK = $(PYTHON) scripts/check_chains.py $(addprefix --lef ,$(LAYOUT_LEFS)) --allowance $(CHAIN_ALLOWANCE)
 
@@ -131,32 +130,46 @@ check-chains:
 	@test -f $(CHAIN_DEF) || { echo "check-chains: no DEF $(CHAIN_DEF)"; exit 1; }
 	$(CHAIN_CHECK) --pending signoff/pending $(CHAIN_DEF)
 
-# The check must fail on release 1.1's layout, where the router took 42.8 um of sram_clock_1_2 onto
-# M5, on a copy of it with one point of that net garbled, and on the ECO's layout against a pending
-# row that leaves out one of its nets over the bound
+# The check must fail on a copy of the finished layout where one chain net that keeps its rule
+# (CHAIN_NARROW_NET) runs narrow on M7, on a copy with one point of that net garbled, and against
+# a pending row that leaves out one of the nets over the bound (or, with no net over it, a row
+# that names a net that is not)
+CHAIN_NARROW_NET ?= sram_clock_1_1
 check-chains-broken:
-	@test -f $(CHAIN_BROKEN_DEF) || { echo "check-chains-broken: no DEF $(CHAIN_BROKEN_DEF)"; exit 1; }
+	@test -f $(CHAIN_DEF) || { echo "check-chains-broken: no DEF $(CHAIN_DEF)"; exit 1; }
 	@mkdir -p $(CHAIN_BROKEN_DIR)
-	@$(CHAIN_CHECK) $(CHAIN_BROKEN_DEF) > $(CHAIN_BROKEN_DIR)/release.log; status=$$?; cat $(CHAIN_BROKEN_DIR)/release.log; \
-	  test $$status -eq 1 && grep -Eq "^  over sram_clock_1_2: .*[(, ]M5 42\.[789]" $(CHAIN_BROKEN_DIR)/release.log && \
-	  echo "check-chains fails on release 1.1's layout with sram_clock_1_2 over its bound on M5, as it must"
-	awk '/^ *- sram_clock_1_2 /{net = 1} net && !done && sub(/NEW M6 \(/, "NEW M6 [") {done = 1} {print}' \
-	  $(CHAIN_BROKEN_DEF) > $(CHAIN_BROKEN_DIR)/6_final.def
-	@line=$$(grep -n -m 1 "NEW M6 \[" $(CHAIN_BROKEN_DIR)/6_final.def | cut -d: -f1); \
+	awk '/^ *- /{net = ($$2 == "$(CHAIN_NARROW_NET)")} net && /^ *NEW M7 \( /{sub(/NEW M7 \(/, "NEW M7 TAPER (")} {print}' \
+	  $(CHAIN_DEF) > $(CHAIN_BROKEN_DIR)/narrow.def
+	@! cmp -s $(CHAIN_DEF) $(CHAIN_BROKEN_DIR)/narrow.def || { echo "check-chains-broken: the narrow copy was not changed"; exit 1; }
+	@$(CHAIN_CHECK) --pending signoff/pending $(CHAIN_BROKEN_DIR)/narrow.def > $(CHAIN_BROKEN_DIR)/narrow.log; status=$$?; \
+	  tail -n 2 $(CHAIN_BROKEN_DIR)/narrow.log; \
+	  test $$status -eq 1 && grep -q "^FAIL  over the bound and not named in the 'sram_chain_rule' row: .*$(CHAIN_NARROW_NET)" \
+	    $(CHAIN_BROKEN_DIR)/narrow.log && \
+	  echo "check-chains fails on the copy where $(CHAIN_NARROW_NET) runs narrow on M7, as it must"
+	awk '/^ *- /{net = ($$2 == "$(CHAIN_NARROW_NET)")} net && !done && sub(/NEW M7 \(/, "NEW M7 [") {done = 1} {print}' \
+	  $(CHAIN_DEF) > $(CHAIN_BROKEN_DIR)/6_final.def
+	@line=$$(grep -n -m 1 "NEW M7 \[" $(CHAIN_BROKEN_DIR)/6_final.def | cut -d: -f1); \
 	  test -n "$$line" || { echo "check-chains-broken: the copy was not changed"; exit 1; }; \
 	  $(CHAIN_CHECK) $(CHAIN_BROKEN_DIR)/6_final.def > $(CHAIN_BROKEN_DIR)/garbled.log; status=$$?; \
 	  cat $(CHAIN_BROKEN_DIR)/garbled.log; \
 	  test $$status -eq 2 && grep -q "^FAIL  .*: line $$line: unparsed" $(CHAIN_BROKEN_DIR)/garbled.log && \
 	  grep -q "^check-chains: FAIL" $(CHAIN_BROKEN_DIR)/garbled.log && \
-	  echo "check-chains fails on the copy with a garbled point of sram_clock_1_2 at line $$line, as it must"
-	@test -f $(CHAIN_DEF) || { echo "check-chains-broken: no DEF $(CHAIN_DEF)"; exit 1; }
-	sed 's/sram_clock_14_1 [0-9.]* um, //' signoff/pending > $(CHAIN_BROKEN_DIR)/pending
-	@! cmp -s signoff/pending $(CHAIN_BROKEN_DIR)/pending || { echo "check-chains-broken: the pending copy was not changed"; exit 1; }
-	@$(CHAIN_CHECK) --pending $(CHAIN_BROKEN_DIR)/pending $(CHAIN_DEF) > $(CHAIN_BROKEN_DIR)/pending.log; status=$$?; \
+	  echo "check-chains fails on the copy with a garbled point of $(CHAIN_NARROW_NET) at line $$line, as it must"
+	@if grep -q "^sram_chain_rule" signoff/pending; then \
+	  sed -E '/^sram_chain_rule/s/(sram_clock_[0-9a-z_]+) [0-9.]+ um, //' signoff/pending > $(CHAIN_BROKEN_DIR)/pending; \
+	  left=$$(diff signoff/pending $(CHAIN_BROKEN_DIR)/pending | grep -o -m 1 "sram_clock_[0-9a-z_]* [0-9.]* um, " | cut -d' ' -f1); \
+	else \
+	  { cat signoff/pending; echo "sram_chain_rule  $(CHAIN_NARROW_NET) 3.00 um, off its rule"; } > $(CHAIN_BROKEN_DIR)/pending; \
+	  left=""; fi; \
+	  ! cmp -s signoff/pending $(CHAIN_BROKEN_DIR)/pending || { echo "check-chains-broken: the pending copy was not changed"; exit 1; }; \
+	  $(CHAIN_CHECK) --pending $(CHAIN_BROKEN_DIR)/pending $(CHAIN_DEF) > $(CHAIN_BROKEN_DIR)/pending.log; status=$$?; \
 	  tail -n 2 $(CHAIN_BROKEN_DIR)/pending.log; \
-	  test $$status -eq 1 && grep -q "^FAIL  over the bound and not named in the 'sram_chain_rule' row: sram_clock_14_1$$" \
-	    $(CHAIN_BROKEN_DIR)/pending.log && \
-	  echo "check-chains fails on the ECO's layout when the pending row leaves out sram_clock_14_1, as it must"
+	  if [ -n "$$left" ]; then \
+	    test $$status -eq 1 && grep -q "^FAIL  over the bound and not named in the 'sram_chain_rule' row: .*$$left" \
+	      $(CHAIN_BROKEN_DIR)/pending.log && \
+	    echo "check-chains fails when the pending row leaves out $$left, as it must"; \
+	  else \
+	    test $$status -eq 1 && echo "check-chains fails on a pending row with no net over the bound, as it must"; fi
 
 # Error of the repairs' slack estimates against the finished layout and the sign-off, from the
 # endpoint tables that make margins-tables writes (hold at FF, setup at SS)
@@ -245,3 +258,15 @@ power-breakdown-broken:
 	    echo "power-breakdown fails on $$power with $$def, as it must"; \
 	  else echo "power-breakdown-broken: no failure on $$power with $$def, status $$status"; failed=1; fi; \
 	done; exit $$failed
+
+# The scan link summary must fail on a table with a garbled count and on one with a wrong column
+.PHONY: scan-links-broken
+scan-links-broken:
+	@mkdir -p build/scripts
+	@set -e; for case in garbled columns; do \
+	  $(PYTHON) scripts/scan_links.py tests/cases/scan_links/$$case.tsv > build/scripts/scan_links_$$case.log 2>&1 \
+	    && status=0 || status=$$?; cat build/scripts/scan_links_$$case.log; \
+	  test $$status -eq 1 && grep -q "^scan-links: FAIL  tests/cases/scan_links/$$case.tsv: line" build/scripts/scan_links_$$case.log || \
+	    { echo "scan-links-broken: the $$case table did not fail as it must"; exit 1; }; \
+	  echo "scan-links fails on the $$case table, as it must"; \
+	done

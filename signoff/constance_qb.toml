@@ -5,17 +5,16 @@ patience = 3
 
 [files]
 synth = "build/synth/constance_qb.v"
-def = "build/flow/results/asap7/constance_qb/eco/6_final.def"
-gds = "build/flow/results/asap7/constance_qb/eco/6_final.gds"
+def = "build/flow/results/asap7/constance_qb/base/6_final.def"
+gds = "build/flow/results/asap7/constance_qb/base/6_final.gds"
 
-# Release 1.1's cells and places are frozen, and this layout is a metal-only ECO on its finished
-# database: the SRAM clock chains are routed again on their wide rule. Only M1 to M7 and their
-# vias carry signal wires, so M8, M9 and the vias above M7 hold the power grid alone.
+# The interface is release 1.2's: ports, pin shapes, pin order, die and core. The start is
+# generated from release 1.2's finished DEF by scripts/interface_def.py, since the layout
+# itself is new.
 [frozen]
-start = "build/flow/results/asap7/constance_qb/base/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "metal-only ECO on release 1.1's finished layout: the SRAM clock chains and the nets that make way for them are routed again on M1 to M7"
+start = "signoff/interface_1_2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a new layout of release 1.2's netlist inside release 1.2's interface"
 
 [[mode]]
 name = "func"
