@@ -25,7 +25,7 @@ LAYOUT_OLD_FILES := $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sd
   $(abspath flow/tapcell.tcl) $(abspath flow/pdn.tcl) $(abspath flow/global_route_layers.tcl)
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(LAYOUT_HOME) \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) CHAIN_ROUTING_TCL=$(abspath tools/chain_routing.tcl) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
   $(foreach file,$(LAYOUT_OLD_FILES),-o $(file))
 LAYOUT_WRITE_VIEWS = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_views.tcl
@@ -38,7 +38,8 @@ LAYOUT_FLOORPLAN_INPUTS = flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl \
   $(addprefix $(LAYOUT_FLOORPLAN)/,floorplan.mk macros.tcl pins.tcl)
 LAYOUT_PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
 LAYOUT_CTS_INPUTS = flow/cts_prepare.tcl flow/scan_reorder.tcl flow/sram_clocks.tcl flow/cts_repair.tcl
-LAYOUT_ROUTE_INPUTS = flow/global_route_layers.tcl flow/route_eco.tcl
+LAYOUT_ROUTE_INPUTS = flow/global_route_layers.tcl flow/chain_nets.tcl tools/chain_routing.tcl flow/route_eco.tcl \
+  flow/hold_takeback.tcl flow/vt_swap.tcl flow/flop_sizing.tcl
 LAYOUT_FINISH_INPUTS = flow/layer_rc.tcl
 LAYOUT_GDS_INPUTS = $(LAYOUT_RESULTS)/6_final.def flow/gds_pins.py
 
@@ -103,15 +104,26 @@ finish: layout-refresh
 # Metal-only ECO on the finished layout, as its own flow variant: the SRAM clock chains are routed
 # again on their wide rule (flow/sram_chain_eco.tcl, with the router's per-net layer range from
 # tools/eco_chain_layers.tcl), the flow's final report extracts and writes the 6_final files, and
-# the GDS is merged once for each final DEF, as for the base variant.
+# the GDS is merged once for each final DEF, as for the base variant. Since the chains go first in
+# the main route, the ECO no longer gains (runs/022) and runs only with CHAIN_ECO=1. ECO_RESULTS
+# and the rest name the finished layout that the checks, views and sign-off read: the ECO's with
+# CHAIN_ECO=1, the main flow's otherwise.
+CHAIN_ECO ?= 0
+ifeq ($(CHAIN_ECO),1)
 ECO_RESULTS := $(LAYOUT_HOME)/results/asap7/constance_qb/eco
 ECO_LOGS := $(LAYOUT_HOME)/logs/asap7/constance_qb/eco
 ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco
+else
+ECO_RESULTS := $(LAYOUT_RESULTS)
+ECO_LOGS := $(LAYOUT_HOME)/logs/asap7/constance_qb/base
+ECO_FLOW = $(LAYOUT_FLOW)
+endif
 ECO_INPUTS = $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc flow/sram_chain_eco.tcl \
   flow/global_route_layers.tcl tools/eco_chain_layers.tcl
 ECO_GDS := $(ECO_RESULTS)/6_final.gds
 
 .PHONY: eco
+ifeq ($(CHAIN_ECO),1)
 eco: finish
 	@mkdir -p $(ECO_RESULTS) $(LAYOUT_STAMPS)
 	$(call layout_stamp,eco,finishing,$(ECO_INPUTS),rm -f $(ECO_RESULTS)/6_*)
@@ -133,6 +145,9 @@ eco: finish
 	$(call layout_stamp,eco_gds,finishing,$(ECO_RESULTS)/6_final.def flow/gds_pins.py,\
 	  rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_GDS) && $(ECO_FLOW) do-gds && \
 	  $(PYTHON) flow/gds_pins.py $(ECO_GDS) --top constance_qb)
+else
+eco: finish
+endif
 
 # worst slack of the ECO's finished layout at each corner, with the worst paths
 .PHONY: eco-slack
@@ -307,3 +322,15 @@ layout-picture: place
 	  done; fi; echo "layout: picture of $$def"; \
 	  LAYOUT_DEF=$$def LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_PICTURE=$(LAYOUT_HOME)/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
+
+# Scan links of the finished layout: hold buffers, clock arrivals at both flops and length, one
+# line a link (flow/scan_links.tcl), and the summary by how the two flops share the tree
+SCAN_LINKS_TABLE ?= $(LAYOUT_HOME)/scan_links.tsv
+.PHONY: scan-links
+scan-links:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "scan-links: no layout $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	@rm -f $(SCAN_LINKS_TABLE)
+	@LINKS_STAGE=6_final LINKS_OUT=$(SCAN_LINKS_TABLE) $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/scan_links.tcl) \
+	  RUN_LOG_NAME_STEM=scan_links > /dev/null
+	@grep "^scan links:" $(ECO_LOGS)/scan_links.log
+	$(PYTHON) scripts/scan_links.py $(SCAN_LINKS_TABLE)

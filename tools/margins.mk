@@ -32,10 +32,10 @@ margins_cells = $(foreach flavor,$(2),$(MARGINS_LIB_DIR)/asap7sc7p5t_AO_$(flavor
 
 # The flow's corners, as flow/config.mk lists them. The sign-off reads all three flavours and its
 # own copies of the flops' libraries.
-MARGINS_FLOW_LIBS_SLOW = $(call margins_cells,SS,LVT SLVT,$(MARGINS_LIB_DIR)) \
-  $(MARGINS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MARGINS_SRAM_LIBS)
-MARGINS_FLOW_LIBS_FAST = $(call margins_cells,FF,LVT SLVT,$(MARGINS_LIB_DIR)) \
-  $(MARGINS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MARGINS_SRAM_LIBS)
+margins_rvt = $(foreach group,AO_RVT_$(1)_nldm_211120 INVBUF_RVT_$(1)_nldm_220122 OA_RVT_$(1)_nldm_211120 \
+  SIMPLE_RVT_$(1)_nldm_211120,$(MARGINS_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+MARGINS_FLOW_LIBS_SLOW = $(call margins_cells,SS,LVT SLVT,$(MARGINS_LIB_DIR)) $(call margins_rvt,SS) $(MARGINS_SRAM_LIBS)
+MARGINS_FLOW_LIBS_FAST = $(call margins_cells,FF,LVT SLVT,$(MARGINS_LIB_DIR)) $(call margins_rvt,FF) $(MARGINS_SRAM_LIBS)
 MARGINS_SIGNOFF_LIBS = $(call margins_cells,$(1),RVT LVT SLVT,$(MARGINS_SIGNOFF_HOME)/liberty$(MARGINS_LIB_DIR)) \
   $(MARGINS_SRAM_LIBS)
 

@@ -13,7 +13,7 @@ SIM_RESULTS = build/flow/results/asap7/constance_qb/base
 # sees a value launched at the same edge, whatever the number of clock buffers in front of it.
 SIM_KIT_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 SIM_CELL_DIR = build/scripts/cells
-SIM_CELLS = $(SIM_CELL_DIR)/asap7sc7p5t_L.v $(SIM_CELL_DIR)/asap7sc7p5t_SL.v
+SIM_CELLS = $(SIM_CELL_DIR)/asap7sc7p5t_L.v $(SIM_CELL_DIR)/asap7sc7p5t_SL.v $(SIM_CELL_DIR)/asap7sc7p5t_R.v
 
 .PHONY: scan-shift scan-shift-broken xcheck xcheck-broken clock-report clock-report-broken
 
@@ -131,7 +131,7 @@ clock-report:
 CLOCK_BROKEN_DIR ?= build/scripts/clock_report_broken
 CLOCK_BROKEN_CASES = missing open removed inputs count_missing window_short window_reversed window_text window_missing \
   spef_truncated read_open sdc_cut hold_open clock_short
-CLOCK_FINAL_DB ?= build/flow/results/asap7/constance_qb/eco/6_final.odb
+CLOCK_FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
 CLOCK_CUT_SRAM = u_bank0.u_row_s0_d0.u_macro
 
 clock-report-broken:
