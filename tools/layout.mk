@@ -93,12 +93,20 @@ global-route: layout-refresh
 # the gds stamp instead, once for each final DEF. The merge leaves the top's pins on their pin
 # datatype alone: flow/gds_pins.py copies them onto the metal and checks that the routing's vias
 # came through.
+# The RVT cells enter the database only in the routed ECO (flow/vt_swap.tcl), so the merge's
+# technology file is written again with their LEF, or KLayout places them without it.
 LAYOUT_GDS := $(LAYOUT_RESULTS)/6_final.gds
+LAYOUT_MERGE_LEFS = $(LAYOUT_KIT)/fakeram_256x128.lef $(LAYOUT_KIT)/fakeram7_64x256.lef \
+  $(LAYOUT_KIT)/asap7sc7p5t_28_SL_1x_220121a.lef $(LAYOUT_KIT)/asap7sc7p5t_28_R_1x_220121a.lef
+LAYOUT_MERGE_LYT = $(LAYOUT_HOME)/objects/asap7/constance_qb/base/klayout.lyt
 finish: layout-refresh
 	$(LAYOUT_FLOW) -o $(LAYOUT_RESULTS)/6_1_merged.gds -o $(LAYOUT_GDS) finish
 	@test -f $(LAYOUT_GDS) || rm -f $(LAYOUT_STAMPS)/gds
-	$(call layout_stamp,gds,finishing,$(LAYOUT_GDS_INPUTS),\
-	  rm -f $(LAYOUT_RESULTS)/6_1_merged.gds $(LAYOUT_GDS) && $(LAYOUT_FLOW) gds && \
+	$(call layout_stamp,gds,finishing,$(LAYOUT_GDS_INPUTS) tools/layout.mk,\
+	  rm -f $(LAYOUT_RESULTS)/6_1_merged.gds $(LAYOUT_GDS) $(LAYOUT_MERGE_LYT) && \
+	  $(LAYOUT_FLOW) ADDITIONAL_LEFS="$(LAYOUT_MERGE_LEFS)" gds && \
+	  grep -q asap7sc7p5t_28_R_1x $(LAYOUT_MERGE_LYT) && \
+	  ! grep -q "Macro not found in LEF" $(LAYOUT_HOME)/logs/asap7/constance_qb/base/6_1_merge.log && \
 	  $(PYTHON) flow/gds_pins.py $(LAYOUT_GDS) --top constance_qb)
 
 # Metal-only ECO on the finished layout, as its own flow variant: the SRAM clock chains are routed
@@ -143,7 +151,8 @@ eco: finish
 	fi
 	@test -f $(ECO_GDS) || rm -f $(LAYOUT_STAMPS)/eco_gds
 	$(call layout_stamp,eco_gds,finishing,$(ECO_RESULTS)/6_final.def flow/gds_pins.py,\
-	  rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_GDS) && $(ECO_FLOW) do-gds && \
+	  rm -f $(ECO_RESULTS)/6_1_merged.gds $(ECO_GDS) $(LAYOUT_HOME)/objects/asap7/constance_qb/eco/klayout.lyt && \
+	  $(ECO_FLOW) ADDITIONAL_LEFS="$(LAYOUT_MERGE_LEFS)" do-gds && \
 	  $(PYTHON) flow/gds_pins.py $(ECO_GDS) --top constance_qb)
 else
 eco: finish
