@@ -15,7 +15,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+# The RVT cells come in with the routed ECO's threshold swap, so their LEF is read as well.
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS) $::env(VT_SWAP_LEF)] {
   read_lef $lef
 }
 read_def $::env(RESULTS_DIR)/6_final.def
