@@ -52,7 +52,7 @@ define layout_stamp
 	else echo "layout: $(1) inputs changed"; $(4) && mv $(LAYOUT_STAMPS)/$(1).new $(LAYOUT_STAMPS)/$(1); fi
 endef
 
-.PHONY: layout-refresh floorplan place cts global-route route finish views layout-times layout-slack check-floorplan check-floorplan-broken check-keepout check-keepout-broken layout-picture
+.PHONY: layout-refresh floorplan place cts global-route stage-defs route finish views layout-times layout-slack check-floorplan check-floorplan-broken check-keepout check-keepout-broken layout-picture
 
 layout-refresh:
 	@test -f $(LAYOUT_NETLIST) || { echo "layout: no netlist $(LAYOUT_NETLIST); run synthesis first"; exit 1; }
@@ -79,6 +79,18 @@ floorplan place cts route: layout-refresh
 	  odb=$(LAYOUT_RESULTS)/$$stage.odb; def=$(LAYOUT_RESULTS)/$$stage.def; \
 	  if [ -f $$odb ] && { [ ! $$def -nt $$odb ] || [ flow/write_views.tcl -nt $$def ]; }; then \
 	    ODB_FILE=$$odb DEF_FILE=$$def VERILOG_FILE=$(LAYOUT_RESULTS)/$$stage.v $(LAYOUT_WRITE_VIEWS); fi; \
+	done
+
+# DEF and netlist of the placed, tree and routed databases where they are missing or older, for the
+# scripts that read a stage's DEF (the power breakdown) after a build that ran only the finished
+# layout's targets, which write none
+stage-defs:
+	@set -e; for stage in 3_place 4_cts 5_route; do \
+	  odb=$(LAYOUT_RESULTS)/$$stage.odb; def=$(LAYOUT_RESULTS)/$$stage.def; \
+	  test -f $$odb || { echo "stage-defs: no database $$odb"; exit 1; }; \
+	  if [ ! -f $$def ] || [ $$odb -nt $$def ] || [ flow/write_views.tcl -nt $$def ]; then \
+	    ODB_FILE=$$odb DEF_FILE=$$def VERILOG_FILE=$(LAYOUT_RESULTS)/$$stage.v $(LAYOUT_WRITE_VIEWS); fi; \
+	  test -s $$def || { echo "stage-defs: no DEF $$def"; exit 1; }; \
 	done
 
 # global routes alone, to judge overflow and timing before detailed routing
