@@ -223,7 +223,7 @@ POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py $(addprefix --lef ,$(LAYO
 
 .PHONY: power-breakdown power-breakdown-broken
 
-power-breakdown:
+power-breakdown: stage-defs
 	@for file in $(POWER_SIGNOFF)/report.json $(POWER_SIGNOFF)/power/instances.tsv \
 	  $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_DEF); do \
 	  test -f $$file || { echo "power-breakdown: no $$file"; exit 1; }; done
