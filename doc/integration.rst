@@ -12,7 +12,10 @@ Placement on the chip
 The quote decoders abut the west edge, the query, response and top-of-book logic sits to
 the east, and the time base, register bus, scan access, clk and rst_n come in from the
 south. The north edge has no pins. Coordinates are in um from the die's lower-left corner.
-Every figure in this section and the next is from run 30, the layout of commit 9361852.
+Every figure in this section and the next is from run 30, the layout of commit 9361852. The
+outline, ports, pins and pin order have not changed since: release 1.3's sign-off (run 56)
+found 0 changes in each against release 1.2's finished layout, and ``make pin-table`` on
+release 1.3's finished DEF writes the same pins as doc/pins.rst holds from run 30.
 
 Outline
 ~~~~~~~
@@ -65,7 +68,8 @@ area snapped outward to the site (0.054 um) and row (0.270 um) grid, and it is k
 cells and of all M1 to M4 shapes. It holds a hard placement blockage and routing blockages
 on M1 to M4, and no standard-cell row crosses it, so no rail, tap or fill cell lands
 there. The buses and the power grid's straps pass over it on M5 and above. On run 30's
-layout the keep-out check found no M1 to M4 shape and no instance inside the monitor area.
+layout the keep-out check found no M1 to M4 shape and no instance inside the monitor area,
+and so it did on release 1.3's (run 56).
 
 
 Power
@@ -107,6 +111,7 @@ sign-off of release 1.1, is the first to do so:
 ======================================  ======  ==========  ===============  ===============
 Run                                     Corner  Power (mW)  VDD drop         VSS drop
 ======================================  ======  ==========  ===============  ===============
+run 56, sign-off of release 1.3         SS      223.5       1.80% (11.3 mV)  1.54% (9.7 mV)
 run 43, sign-off of release 1.2         SS      225.9       1.75% (11.1 mV)  1.56% (9.8 mV)
 run 37, sign-off of release 1.1         SS      225.9       1.75% (11.0 mV)  1.57% (9.9 mV)
 run 31, sign-off of release 1.0         TT      229.9       1.45% (10.1 mV)  1.50% (10.5 mV)
@@ -114,11 +119,13 @@ trial at SS on release 1.0's layout     SS      226.3       1.58% (10.0 mV)  1.5
 run 30, the flow's final report         SS      232         2.73% (17.2 mV)  2.93% (18.4 mV)
 ======================================  ======  ==========  ===============  ===============
 
-Run 43 is on the layout of commit 8eac71f (the chain ECO on release 1.1's layout), run 37
-on that of commit c4392ae, the others on that of commit 9361852. The trial
-at SS ran only the sign-off's power and IR classes, not a whole sign-off. In runs 37 and 43
-the macros drew 199.3 mW of the total, and the worst points lie at (28.3, 3.0) um on VDD, at
-the south core edge, and at (102.1, 144.2) um on VSS, beside an SRAM clock buffer. Every
+Run 56 is on the layout of commit b1f47f8 (release 1.3, a new layout of the same netlist), run
+43 on that of commit 8eac71f (the chain ECO on release 1.1's layout), run 37 on that of commit
+c4392ae, the others on that of commit 9361852. The trial at SS ran only the sign-off's power and
+IR classes, not a whole sign-off. In run 56 the macros drew 199.2 mW of the total and the cells
+24.3 mW (release 1.2: 26.6 mW), and the worst points lie at (160.8, 3.0) um on VDD, at an SRAM
+clock buffer by the south core edge, and at (67.9, 286.7) um on VSS, by the north core edge. In
+runs 37 and 43 they lay at (28.3, 3.0) um on VDD and at (102.1, 144.2) um on VSS. Every
 figure in the table rests on the SRAMs' typical-only views, and the first four also on the
 statement of work's macro power, so all of them are estimates.
 
@@ -160,17 +167,17 @@ apart 33.9 mV.
 ===========================  ========================================================
 Item                         Requirement at SS, 0.63 V
 ===========================  ========================================================
-current                      225.9 mW, about 359 mA on each rail (run 37,
+current                      223.5 mW, about 355 mA on each rail (run 56,
                              estimate), about 20 mA for each M9 strap
 feed points                  on every one of the 18 VDD and 19 VSS M9 straps, at most
                              about 43 um apart along each
-drop left outside the block  7.9 mV (1.25 points) on VDD and 9.0 mV (1.43 points) on
-                             VSS, of the 18.9 mV limit (run 37)
+drop left outside the block  7.6 mV (1.20 points) on VDD and 9.2 mV (1.46 points) on
+                             VSS, of the 18.9 mV limit (run 56)
 ===========================  ========================================================
 
 The drop left outside the block covers the chip's grid up to the feed points and the drop
-along the straps between them, about 2.4 mV at a 43 um spacing, so about 6.5 mV remains
-for the chip's grid itself on VSS and about 5.5 mV on VDD. These shares rest on run 37 and,
+along the straps between them, about 2.4 mV at a 43 um spacing, so about 6.8 mV remains
+for the chip's grid itself on VSS and about 5.2 mV on VDD. These shares rest on run 56 and,
 for the spacing, on the flow's load, and are estimates. The chip's drop at the feed points adds to the block's own one for one.
 
 
@@ -196,22 +203,21 @@ answers during the clear, so ``STATUS.clear_done`` can be polled.
 Clock
 ~~~~~
 
-One tree of BUFx12f buffers runs from clk to the 20,580 register clock pins, with clock
-gates (ICGx2) on the large register groups. The figures below are the clock report on
-the layout of release 1.2 (commit 8eac71f, the chain ECO on release 1.1's layout, run 43)
-in func mode, with clk driven as the constraints drive it. The report gives the registers' mean arrival, their spread
+One tree of 1,580 buffers (529 BUFx4f, 326 BUFx6f and 725 BUFx12f) runs from clk to the
+20,580 register clock pins, with 125 clock gates on the register groups. The figures below are
+the clock report on the layout of release 1.3 (commit b1f47f8, run 56) in func mode, with clk driven as the constraints drive it. The report gives the registers' mean arrival, their spread
 and the SRAM lead on the flow's own extraction, and those figures are used here. It gives
 the earliest and latest arrivals on placement estimates only.
 
 ===================================  ==============  ==============  ===========================
 Figure (ps)                          FF              SS              Source
 ===================================  ==============  ==============  ===========================
-registers' mean clock arrival        187.7           303.9           run 43, extracted
-spread of the register arrivals      33.4            44.9            run 43, extracted
-earliest to latest register arrival  178.8 to 205.3  295.5 to 324.5  run 43, placement estimate
-SRAM clock lead, mean over the 40    66.6            102.8           run 43, extracted, estimate
-SRAM clock lead, range over the 40   48.3 to 81.5    82.4 to 120.8   run 43, extracted, estimate
-SRAMs outside the window             0               0               run 43, extracted, estimate
+registers' mean clock arrival        180.5           295.7           run 56, extracted
+spread of the register arrivals      34.0            43.5            run 56, extracted
+earliest to latest register arrival  172.0 to 198.5  289.1 to 317.5  run 56, placement estimate
+SRAM clock lead, mean over the 40    64.3            102.4           run 56, extracted, estimate
+SRAM clock lead, range over the 40   34.3 to 81.7    56.2 to 122.6   run 56, extracted, estimate
+SRAMs outside the window             2               0               run 56, extracted, estimate
 window for the lead                  45 to 163       21 to 161       plan, estimate
 ===================================  ==============  ==============  ===========================
 
@@ -223,19 +229,21 @@ The SRAM clock pins hang on the register tree ahead of the registers' mean arriv
 lead, through chains on a wide rule from two SRAM roots on the root net (plan, SRAM clock
 structure). The window is the one the plan derives (SRAM clock lead), the range in which
 the SRAM inputs meet hold without hold buffers and the read data meets hold at the flops,
-with 10 ps of margin. On release 1.2's layout all 40 SRAMs lead inside the window at both
-corners. On release 1.1's layout bank 0's row s1 d0 and d1 led by 39.3 and 39.6 ps at FF,
-because the router had taken their chain onto narrow M5, and release 1.2 routes the chains
-again on their rule (runs/021). Four chain nets keep 2.6 to 6.3 um of narrow wire beyond
-their pins (pending list, sram_chain_rule). Eleven hold buffers remain on 8 SRAM input
-pins, against 245 in release 1.0. The lead asks nothing more of
+with 10 ps of margin. On release 1.3's layout 38 of the 40 SRAMs lead inside the window at
+both corners, and the two of bank 1 row s3, on the longest chain, lead by 34.3 and 34.5 ps at
+FF (pending list, sram_lead_window); their input hold at FF is still +38.9 and +43.1 ps on the
+same extraction, and the sign-off's hold passes. Release 1.2 had all 40 inside. Since release
+1.3 the chains go first in the main route, held to M6 and M7, and three chain nets keep 3.9 to
+4.8 um of narrow wire beyond their pins (pending list, sram_chain_rule). Four hold buffers
+remain on 6 SRAM input pins, against 11 on 8 in release 1.2 and 245 in release 1.0. The lead
+asks nothing more of
 the chip's clock, but every figure here that touches an SRAM rests on the macros'
 typical-only views and is an estimate.
 
 In shift mode scan_en is held at 1 and clk runs at 4.0 ns on the same tree. Every port
 then has a budget of 1.6 ns from the same mean arrival, and rst_n keeps its bound of one
-functional period. The 16 chains hold 1,270 to 1,302 flops each on run 31's final netlist,
-so a load takes 1,302 shift cycles, 5.2 us.
+functional period. The 16 chains hold 1,267 to 1,298 flops each on release 1.3's final
+netlist (run 56), stitched along the clock gates, so a load takes 1,298 shift cycles, 5.2 us.
 
 What the chip's clock must give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,12 +437,14 @@ What was not checked
 * Every slack, power and drop figure rests on the SRAMs' typical-only views.
 * The spacing of the chip's feed points was tried only on the flow's load (record 018), not
   on the workload's.
-* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 140,271
-  markers in 16 rules that stock blocks also break are not judged (run 31).
-* Four SRAM clock chain nets keep 2.6 to 6.3 um of narrow M6 and M7 beyond their pins,
-  over the chain check's bound (plan, SRAM clock structure; pending list,
-  sram_chain_rule). Every SRAM still leads inside its window at both corners.
+* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 141,049
+  markers in 16 rules that stock blocks also break are not judged (run 56).
+* Three SRAM clock chain nets keep 3.9 to 4.8 um of narrow M6 beyond their pins, over the
+  chain check's bound (plan, SRAM clock structure; pending list, sram_chain_rule).
+* Two SRAMs lead by 34.3 and 34.5 ps at FF, below the window's 45 ps (pending list,
+  sram_lead_window); the other 38 lead inside it at both corners.
 * The equivalence proofs hold scan_en at 0 and leave the scan outputs out. The scan chains
   are covered by the shift simulation of the final netlist.
 * No flat timing of the block inside a chip was run. Hold there can come out a few ps worse
-  than in the block alone, and the block keeps 10.5 ps of hold slack at FF (run 31).
+  than in the block alone, and the block keeps 5.6 ps of hold slack at FF (run 56; release
+  1.2: 13.8 ps).

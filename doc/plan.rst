@@ -904,6 +904,11 @@ on its layout every SRAM lies inside both windows: 48.3 to 81.5 ps at FF and 82.
 120.8 ps at SS (clock report on the flow's extraction, estimates; runs/021). Their inputs meet
 hold at FF by 26.7 and 27.8 ps with no hold buffer: the least lead of 45 ps was derived
 from the tightest SRAM input path of an older layout, and their own paths are longer.
+On release 1.3's new layout (runs/022) the two SRAMs of bank 1 row s3, on the longest chain,
+lead by 34.3 and 34.5 ps at FF, below the window, already so on the tree's estimate (15.5 ps):
+their chain's tap on the tree sets it. Their inputs meet hold at FF by 38.9 and 43.1 ps, and
+the miss stands on the pending list (sram_lead_window). The other 38 lie inside both windows
+(45.3 to 81.7 ps at FF, 56.2 to 122.6 ps at SS).
 
 The four checks that bound the lead, read again on the trial layout (the flow's
 extraction, with the constraints' 5% derate on cells and wires and 10% on the macros,
