@@ -327,27 +327,27 @@ uncertainties, case analysis, loads, drivers, derates and exceptions. Each input
 budget plus the reference register's arrival (late for -max, early for -min), and each output
 delay the budget less it, both counted from the clock edge at the input of the clk driver.
 Case analysis on scan_en moves the tree's arrivals, so shift mode has a reference register of
-its own. On the layout of run 30 (commit 9361852) the files give:
+its own. On release 1.3's layout (commit b1f47f8, run 58) the files give:
 
-=====  ======  ====================================  ============  ===========  ==========
-Mode   Corner  Reference register                    Early (ps)    Late (ps)    Mean (ps)
-=====  ======  ====================================  ============  ===========  ==========
-func   SS      u_bank1.u_merge.merged[117]           279.188       328.930      304.059
-func   FF      u_bank3.u_merge.merged[192]           173.443       203.128      188.286
-shift  SS      u_bank2.u_scheduler.row_address[28]   276.027       323.604      299.821
-shift  FF      u_bank2.u_scheduler.s0_row[3]         173.349       201.509      187.113
-=====  ======  ====================================  ============  ===========  ==========
+=====  ======  =========================================  ============  ===========  ==========
+Mode   Corner  Reference register                         Early (ps)    Late (ps)    Mean (ps)
+=====  ======  =========================================  ============  ===========  ==========
+func   SS      u_bank0.u_merge.merged[404]                271.942       319.441      295.693
+func   FF      u_bank1.u_merge.word[7][43]                166.252       194.547      180.400
+shift  SS      u_bank2.u_scheduler.frames_since_tick[8]   270.439       319.490      294.974
+shift  FF      u_bank3.u_scheduler.count[11]              165.079       192.629      178.848
+=====  ======  =========================================  ============  ===========  ==========
 
 =====  ======  =====================  ======================
 Mode   Corner  quote* inputs          quote*_ready outputs
                (-max / -min, ps)      (-max / -min, ps)
 =====  ======  =====================  ======================
-func   SS      669.930 / 279.188      12.070 / -279.188
-func   FF      544.128 / 173.443      137.872 / -173.443
+func   SS      660.441 / 271.942      21.559 / -271.942
+func   FF      535.547 / 166.252      146.453 / -166.252
 =====  ======  =====================  ======================
 
 Every -max delay counts from the reference register's late arrival, so against the mean an
-output's -max delay is smaller by half that register's spread (24.9 ps at SS, 14.8 ps at FF).
+output's -max delay is smaller by half that register's spread (23.7 ps at SS, 14.1 ps at FF).
 The chip's paths from the block's outputs keep that much less of the budget, and its paths
 into the inputs gain the same. The -min delays count from the early arrival, so for hold too
 the inputs gain and the outputs lose: the block accepts inputs that change that much earlier
@@ -365,34 +365,35 @@ paths from the inputs and to the outputs, setup and hold, with that of the block
 constraints. ``make views`` fails where any of the four differs by more than 0.5 ps, and it was
 seen to fail on a copy of the func file at FF whose south -min input delay was raised by
 1 ps (input hold 10.991 against 10.455 ps, on run 16's layout). On run 30 no slack differed
-by more than 0.001 ps. The last column times the same hand-off files through the models in the load check
+by more than 0.001 ps, and so on run 58 (release 1.3). The last column times the same hand-off files through the models in the load check
 below, where the chip's clk driver and the models' tables add their own differences:
 
 =====  ======  ============  ===============  ===============  ==============
 Mode   Corner  Check         Block's SDC,     Hand-off SDC,    Hand-off SDC,
                              flat (ps)        flat (ps)        models (ps)
 =====  ======  ============  ===============  ===============  ==============
-func   SS      input setup   47.664           47.665           47.77
-func   SS      output setup  110.514          110.514          109.82
-func   SS      input hold    67.279           67.279           67.19
-func   SS      output hold   88.534           88.533           88.75
-func   FF      input setup   193.883          193.884          192.35
-func   FF      output setup  208.051          208.050          207.94
-func   FF      input hold    32.184           32.184           32.57
-func   FF      output hold   42.530           42.530           42.56
-shift  SS      input setup   1988.312         1988.312         1038.85
-shift  SS      output setup  2007.216         2007.217         2007.41
-shift  SS      input hold    64.118           64.118           64.03
-shift  SS      output hold   91.695           91.694           91.91
-shift  FF      input setup   2152.849         2152.849         973.82
-shift  FF      output setup  2164.497         2164.497         2164.61
-shift  FF      input hold    37.223           37.224           32.47
-shift  FF      output hold   42.799           42.798           42.66
+func   SS      input setup   48.187           48.187           47.51
+func   SS      output setup  80.577           80.576           80.38
+func   SS      input hold    68.413           68.413           68.70
+func   SS      output hold   96.624           96.624           96.73
+func   FF      input setup   193.190          193.190          193.28
+func   FF      output setup  198.192          198.192          197.79
+func   FF      input hold    36.023           36.022           38.22
+func   FF      output hold   46.050           46.050           46.07
+shift  SS      input setup   1941.744         1941.744         780.49
+shift  SS      output setup  1974.124         1974.124         1973.64
+shift  SS      input hold    66.910           66.910           67.20
+shift  SS      output hold   111.887          111.887          98.23
+shift  FF      input setup   2147.666         2147.666         849.70
+shift  FF      output setup  2158.974         2158.974         2158.88
+shift  FF      input hold    34.850           34.849           37.05
+shift  FF      output hold   51.073           51.073           47.25
 =====  ======  ============  ===============  ===============  ==============
 
 The models are written in func mode, with scan_en held at 0, so shift mode timed through them
-still sees the functional paths. Its input setup through the models is therefore about 1 ns
-below the flat figure, and its hold figures are lower too.
+still sees the functional paths. Its input setup through the models is therefore 1.2 to 1.3 ns
+below the flat figure, and its output hold is lower too. The table is from run 58, on release
+1.3's layout; run 30's figures on release 1.0's layout differed from these by up to 40 ps.
 
 Every figure on this page rests in part on the SRAMs' typical-only views and is an estimate.
 
@@ -403,7 +404,7 @@ top (``constance_qb_chip``) with one instance of the block, and the mode's const
 compares the pins of the LEF with the ports and pin groups of the Liberty, by name and
 direction, checks that every pin of the instance has its Liberty port, and runs
 ``report_checks`` at the inputs and the outputs. A warning, an error, "not found", a FAIL line
-or a session that stops early fails it. On run 30 all four sessions passed, with 1,173 signal
+or a session that stops early fails it. On run 58 (release 1.3) all four sessions passed, as on run 30, with 1,173 signal
 pins and the supplies VDD and VSS on both sides. ``make views-check-broken`` shows the check
 failing once on a fast Liberty without the pin group of ``quote0_data[69]`` and once on func
 constraints that also load ``quote9_ready``, a port the block does not have. The first case
@@ -413,22 +414,22 @@ from the bus declaration.
 The load check also reports, from each Liberty, how much hold the worst input asks beyond a
 zero input delay counted from the reference register's early arrival, as the hand-off files
 and the sign-off count it. The figure is the hold constraint at an ideal clock transition and
-the worst data transition, less that arrival. On run 30 the worst input is ``quote0_data[28]``
-at FF and ``quote0_data[6]`` at SS:
+the worst data transition, less that arrival. On run 58 (release 1.3) the worst input is
+``quote2_data[38]`` at FF and ``quote1_data[49]`` at SS:
 
 =====  ======  ===================  ===================  ===================
 Mode   Corner  Hold after the       Early arrival of     Beyond a zero
                clock pin (ps)       the reference (ps)   input delay (ps)
 =====  ======  ===================  ===================  ===================
-func   FF      143.26               173.443              -30.18
-shift  FF      143.26               173.349              -30.09
-func   SS      230.07               279.188              -49.12
-shift  SS      230.07               276.027              -45.96
+func   FF      135.57               166.252              -30.68
+shift  FF      135.57               165.079              -29.51
+func   SS      231.01               271.942              -40.93
+shift  SS      231.01               270.439              -39.43
 =====  ======  ===================  ===================  ===================
 
-A zero input delay therefore covers hold at every input, by at least 30.0 ps at FF before the
+A zero input delay therefore covers hold at every input, by at least 29.5 ps at FF before the
 8 ps hold uncertainty. Through the models, with the clk driver's transition, the worst input
-hold slack after that uncertainty is 32.57 ps in func mode at FF.
+hold slack after that uncertainty is 38.22 ps in func mode at FF.
 
 
 What was not checked
