@@ -318,4 +318,17 @@ where release 1.2 padded every endpoint to 15 ps; the worst slew is the threshol
 under the limit by its 120 ps bound on the swapped cells' own edges.
 
 The release run, ``signoff run signoff/constance_qb.toml --release -j 8``, followed in the same
-clone (run 57).
+clone (run 57, 96 minutes, most of it again in the sdc class)::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  record       25 of 25 items passed
+    SIGNOFF PASS constance_qb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal run 56's. ``make views`` and ``make views-check`` then passed in that clone
+(run 58; the hand-off tables are in the integration notes), and ``make hand-off-gds`` found the
+hand-off GDS and the finished layout's GDS both SHA-1 45fa0e3c, the GDS that run 57 read;
+``make hand-off-gds-broken`` failed on a copy with one byte changed, as it must.
+
+``make ci`` through ``.ci/run`` on a clean clone of 5f29b15 with an empty HOME and a bare
+environment passed in 85 minutes beside the release run (run 60), with the same routed
+database as run 55.

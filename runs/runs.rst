@@ -51,6 +51,21 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 43    sign-off, ECO       8eac71f   +25.1       0          +13.8      n/a         0         73,394       021_chain_eco.rst
 44    release of run 43   8eac71f   +25.1       0          +13.8      n/a         0         73,394       021_chain_eco.rst
 45    GDS and ECO (CI)    927b195   +17.3       0          +14.1      0 tracks    0         73,394       021_chain_eco.rst
+46    analysis of run 43  77b6191   +25.1       0          +13.8      n/a         0         73,394       022_power_recovery.rst
+47    trial 1, stopped    scratch   +44.6       0          +5.4       not kept    n/a       not kept     022_power_recovery.rst
+48    trial 2             scratch   +31.6       0          +3.2       not kept    n/a       not kept     022_power_recovery.rst
+49    trials 3 and 4      scratch   +17.7       0          +5.6       not kept    n/a       not kept     022_power_recovery.rst
+50    trial 5             scratch   +46.1       0          +5.6       not kept    n/a       not kept     022_power_recovery.rst
+51    sign-off (FAIL)     1254689   n/a         n/a        n/a        2 tracks    n/a       73,102       022_power_recovery.rst
+52    GDS (clean clone)   26d4575   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
+53    sign-off, cut off   26d4575   n/a         n/a        n/a        n/a         n/a       73,102       022_power_recovery.rst
+54    views (FAIL)        26d4575   n/a         n/a        n/a        n/a         n/a       73,102       022_power_recovery.rst
+55    GDS (clean clone)   b1f47f8   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
+56    sign-off of run 55  b1f47f8   +46.1       0          +5.6       n/a         0         73,102       022_power_recovery.rst
+57    release of run 55   b1f47f8   +46.1       0          +5.6       n/a         0         73,102       022_power_recovery.rst
+58    views of run 55     b1f47f8   n/a         n/a        n/a        n/a         n/a       73,102       022_power_recovery.rst
+59    routing trials      scratch   n/a         n/a        n/a        0 to 2      n/a       n/a          022_power_recovery.rst
+60    make ci (CI)        5f29b15   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 15 to 22 carry the west input register. Run 15 ran on a working tree that was never
@@ -96,3 +111,25 @@ beside the locked limits, flow, ECO and sign-off, and run 44 the release run tha
 it in the same clone (record 021). Run 45 is ``make ci``
 through ``.ci/run`` on a clean clone of 927b195 with an empty HOME, which passed in 28
 minutes.
+
+
+Run 46 is the analysis of release 1.2's finished layout and sign-off (run 43) by ``make
+power-breakdown`` and ``make margins-tables hold-margins``, with run 43's figures. Runs 47 to 50
+are the layout trials of release 1.3 in scratch work folders at 8 threads (record 022): their
+slack and hold are the sign-off's timing and power groups on the routed layout, except run 47's,
+which are the flow's extraction; run 49 holds trial 3, stopped in detailed routing, and trial 4,
+whose figures the row gives. Run 51 is ``make signoff`` on a clean clone of 1254689, whose LVS
+failed on the RVT cells that the GDS merge had placed as empty cells; it was stopped. Run 52 is
+the flow of ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 26d4575 placed beside the
+locked limits, run 53 the whole sign-off in that target, cut off with no verdict when the machine
+stopped, and run 54 ``make views`` in that clone, which failed on the RVT cells (ODB-0421) and was
+mended in b1f47f8. Run 55 is the flow of ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of b1f47f8 placed beside the locked limits, with the same routed and final databases as run 52
+(5_route SHA-1 027d9932, 6_final.def d194581f), run 56 the whole sign-off in that target, run 57
+the release run that followed it in the same clone, and run 58 ``make views``, ``make
+views-check`` and ``make hand-off-gds`` there. Run 59 is three global-route trials from run 55's
+tree database (record 022, Global-route overflow). Run 60 is ``make ci`` through ``.ci/run`` on a
+clean clone of 5f29b15 with an empty HOME and a bare environment, which passed in 85 minutes
+beside the release run (run 57), with the same routed database as run 55; run 61 is the same on
+8e6a3a1, which adds ``make stage-defs`` and the records. The overflow of runs 51 to 60 is tracks over the
+adjusted capacity; no gcell edge was short of free tracks.

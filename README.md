@@ -11,36 +11,51 @@ everything seen at the ports and registers is in the interface specification
 ([doc/interface.rst](doc/interface.rst)). Chip integration takes the block from its views
 and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
-![Finished layout of release 1.2 (the chain ECO's layout, run 43)](runs/layout.png)
+![Finished layout of release 1.3 (run 55)](runs/layout.png)
 
 ## Status
 
-**Release 1.2 is commit 8eac71f.** It is a metal-only ECO on release 1.1's finished layout:
-the SRAM clock chains are routed again on their wide rule, and no cell is added, removed,
-resized or moved (plan, SRAM clock structure; [runs/021_chain_eco.rst](runs/021_chain_eco.rst)).
-On a clean clone of it placed beside the locked limits, with an empty build folder, `make
-signoff SIGNOFF_ARGS=--record` (run 43) ended in **SIGNOFF PASS** with 29 classes passed,
-the frozen class among them (0 cells added, removed, moved or resized), and the project's
-own checks passed after it. The release run, `signoff run signoff/constance_qb.toml
---release` in the same clone (run 44), ended in **SIGNOFF PASS** with 30 classes passed,
-the record class among them with every recorded figure equal to run 43's.
-The hand-off views are built from the ECO's layout, and `make hand-off-gds` passed in that
-clone: the hand-off GDS and the finished GDS are both SHA-1 55613775, the GDS that run 44 read.
+**Release 1.3 is commit b1f47f8.** It lays release 1.2's netlist out again in the same
+floorplan, with the same macro places, pins, power grid, outline and die, and recovers power
+and area: the repairs' margins come from release 1.2's own endpoints, the scan chains are
+stitched along the clock gates, surplus hold buffers are taken back on the routed layout, a
+threshold swap moves logic with setup to spare to higher-threshold cells of the same size,
+and the SRAM clock chains go first in the main route on M6 and M7, so that the chain ECO no
+longer runs (plan, Timing margins and Clocking and scan;
+[runs/022_power_recovery.rst](runs/022_power_recovery.rst)). The RTL, the testbench, the
+directed cases and both modes' constraints are those of release 1.2, and the synthesized
+netlist has release 1.2's SHA-1 (c35aaf6c).
 
-On the ECO's layout all 40 SRAMs lead the registers inside the plan's windows at both
-corners (FF 48.3 to 81.5 ps, SS 82.4 to 120.8 ps, flow's extraction), where release 1.1
-left bank 0's row s1 d0 and d1 below the FF window. A new own check (`make check-chains`)
-measures each chain net's wire off its rule; release 1.1's layout fails it with 60 nets
-over the bound, and on release 1.2's layout 4 nets stay over (worst 6.3 um), listed on the
-pending list. Against release 1.1, the sign-off's setup and hold move by under 0.3 ps, power by 0.02 mW and
-the port skew by 0.9 ps.
+On a clean clone of b1f47f8 placed beside the locked limits, with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record` (runs 55 and 56) ended in **SIGNOFF PASS** with
+29 classes passed, lock and frozen among them. The target then stopped at the power breakdown,
+since a clean build writes no DEF of the tree and routed stages that the breakdown reads; in
+the same clone those DEFs were written from the stage databases by the commands that `make
+stage-defs` now runs (934284a, 1c2fc48), and the power breakdown and the project's own checks
+then passed. The release run, `signoff run signoff/constance_qb.toml --release` in the same
+clone (run 57), ended in **SIGNOFF PASS** with 30 classes passed, the record class
+among them. `make views`, `make views-check` and `make hand-off-gds` then passed in that clone
+(run 58): the hand-off GDS and the finished layout's GDS are both SHA-1 45fa0e3c, the GDS that
+run 57 read.
 
-**Release 1.1 is commit c4392ae**, signed off by runs 37 and 41
-([runs/020_fifth_signoff.rst](runs/020_fifth_signoff.rst)), and **release 1.0 is commit
-9361852**, signed off by runs 31 and 32
+Against release 1.2 (run 43), on the sign-off's own figures at SS on the workload: the
+cells' power fell from 26.640 to 24.296 mW (8.8% lower), the hold buffers from 4,257 to
+1,641, the cell area from 15,525.8 to 15,234.4 um2, and setup rose from +25.1 to
++46.1 ps; hold at FF is +5.6 ps (release 1.2: +13.8). The cells' power missed its
+target of 10% (pending, cell_power_target).
+
+Release 1.2's [frozen] table, which compared its layout with release 1.1's base layers, is
+gone: this layout has new base layers throughout. The frozen class now starts from
+signoff/interface_1_2.def, which scripts/interface_def.py generates from release 1.2's
+finished DEF (its ports, pins and outline), and keeps the ports, pins, pin order and
+outline, so the interface is shown unchanged.
+
+**Release 1.2 is commit 8eac71f**, signed off by runs 43 and 44
+([runs/021_chain_eco.rst](runs/021_chain_eco.rst)), **release 1.1 is commit c4392ae**,
+signed off by runs 37 and 41 ([runs/020_fifth_signoff.rst](runs/020_fifth_signoff.rst)),
+and **release 1.0 is commit 9361852**, signed off by runs 31 and 32
 ([runs/017_fourth_signoff.rst](runs/017_fourth_signoff.rst)). Each builds from its own
-checkout: a clean build of main gives release 1.1's databases exactly (5_route SHA-1
-8b8aafb7, 6_final 7311ff1d), and the ECO starts from them.
+checkout.
 
 The RTL was frozen at commit 8c0ca19 on a die of 403.812 x 289.440 um. After the freeze,
 every quote pin gained an input register and the output data registers a reset load, each
@@ -48,54 +63,61 @@ for a reason from a report or a review (plan, Changes after the freeze).
 
 Open items. Which kind each is:
 
-- **A target of the plan, the specification, not met:** four of the 103 SRAM clock chain
-  nets keep 2.6 to 6.3 um of wire off the rule, mostly narrow M6 and M7, over the chain check's
-  bound of 1.0 um a pin. It is the one row of the pending list (sram_chain_rule). The
-  channels between the SRAM rows had no five free tracks for the wide wire there.
+- **Targets not met, on the pending list:** the cells' power is 8.8% below release 1.2's,
+  where 10% was the target (cell_power_target; four layouts tried, runs/022). Two SRAMs, bank 1
+  row s3, lead by 34.3 and 34.5 ps at FF, below the plan's window of 45 ps, where release 1.2
+  had all 40 inside; their input hold is still +38.9 ps, and no attempt was made in this
+  release (sram_lead_window). Global routing ends 2 tracks over the adjusted capacity on two M3
+  edges, with free tracks on both and no router marker, which holding the chains to M6 and M7
+  costs (grt_overflow, three attempts). Three of the 98 SRAM clock chain nets keep 3.9 to 4.8
+  um of wire off the rule, over the chain check's bound (sram_chain_rule).
 - **Limits of the kit:** the SRAMs have typical-only views, so every slack, lead, power and
   drop figure is an estimate; the kit has no LVS deck and no antenna rules.
 - **Limits of the sign-off tool:** the DRC deck runs on a sample of 238 of the die's 1,189
-  windows, and 139,621 markers in 16 stock rules are not judged; equivalence is proved with
+  windows, and 141,049 markers in 16 stock rules are not judged; equivalence is proved with
   scan_en at 0 only.
 - **Within the specification's bar:** one mutant survives, a wheel macro clocked on the other
   edge, which no port can see (runs/004).
 - **Not in scope, said plainly:** capture through the SRAMs is not tested (plan, Clocking and
-  scan), and no flat timing of the block inside a chip was run. The setup lost between
-  releases 1.0 and 1.1 (+47.5 to +25.4 ps) comes from two hold buffers that the global-route
-  stage's hold repair put on the worst path; the next full layout, not this ECO, would take
-  them back (runs/021).
+  scan), and no flat timing of the block inside a chip was run. The worst slew at SS is 319.2
+  ps against the limit of 320. The 948 hold buffers left on paths from the input ports come
+  from the repairs' ideal input drivers, which this release does not change.
 
 ## Targets and results
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Sustained quotes per 1,000 cycles | at least 1,000 | 1,000 | 8eac71f, run 43 (bench workload) |
-| Query to response, worst bank | at most 7 cycles | 7 in all four banks, on the RTL and on the synthesized and final netlists | 8eac71f, run 43 (bench and gate simulation, latency test) |
-| Quote to top-of-book, worst tier | at most 9 cycles | 9 | 8eac71f, run 43 (bench latency) |
-| Cells (synthesized) | planned 75,894 (the statement of work's estimate was 85,000), at most 170,000 | 75,894 at ENTRIES 8, 40 macros | 8eac71f, run 43 |
-| Utilization after the scan swap | 62% | 62.23% | 8eac71f, run 43 (own check) |
-| Outline | 1.4:1, frozen die | die 403.812 x 289.440 um, core 399.492 x 285.120 um | 8eac71f, run 43 |
-| Die area | at most 116,880 um2 | 116,879 um2 | 8eac71f, run 43 |
-| SLVT share | at most 28% of cells | 12.10% | 8eac71f, run 43 (own check) |
-| Coverage (lines, branches) | 90% | 100%, 100% | 8eac71f, run 43 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 8eac71f, run 43 |
-| Global-route overflow before detailed routing | none | 0 tracks | c4392ae, run 36 (release 1.1's routing, which release 1.2 keeps) |
-| Router DRC markers | none | 0 in the routing and 0 after the ECO | 8eac71f, run 43 |
-| Frozen base layers (metal-only ECO on release 1.1) | no cell added, removed, moved or resized | 0, 0, 0, 0; netlist, clock tree, placement, pins, outline and V7 to M9 unchanged; 1,377 nets routed again | 8eac71f, run 43 (sign-off, frozen) |
-| Keep-out, M1 to M4 shapes and instances inside | none | 0 | 8eac71f, run 43 (own check) |
-| Setup slack after routing, func, SS | at least 0 | +25.1 ps (sign-off, estimate); +17.3 ps (flow, estimate) | 8eac71f, run 43 |
-| Hold slack after routing, FF | at least 0 | +13.8 ps (sign-off, estimate), at a scan link; +14.1 ps (flow, estimate) | 8eac71f, run 43 |
-| Slew at SS, every pin | at most 320 ps | worst 248 ps | 8eac71f, run 43 |
-| Clock skew at the port registers | at most 42.7 ps | 24.3 ps (FF) | 8eac71f, run 43 |
-| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 48.3 to 81.5 ps, SS 82.4 to 120.8 ps, all inside (flow's extraction, estimate) | 8eac71f, run 43 (clock report) |
-| SRAM chain wire off the wide rule | at most 1.0 um a pin (plan) | 4 of 103 nets over, worst 6.28 um against 2.00 um (not met, pending sram_chain_rule); release 1.1: 60 over, worst 43.16 um | 8eac71f, run 43 (own check) |
-| Static IR drop at SS, M9 straps fed along their length | at most 3% per rail, 18.9 mV at 0.63 V | VDD 1.75% (11.1 mV), VSS 1.56% (9.8 mV) (estimate) | 8eac71f, run 43 |
-| Power, workload, SS | | 225.9 mW, 199.3 of it in the macros (estimate) | 8eac71f, run 43 |
-| Hold buffers on SRAM inputs / SRAM clock buffers | | 11 on 8 pins / 103 (release 1.0: 245 / 115) | 8eac71f, run 43 (clock report) |
-| Hand-off GDS is the signed-off GDS | same bytes | same bytes: SHA-1 55613775 in build/views and the ECO's results, equal to the GDS the sign-off read | 8eac71f, run 44 (`make hand-off-gds`) |
-| DRC, LVS, equivalence, gate simulation | pass | pass | 8eac71f, run 43 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included) | 8eac71f, run 43 |
-| Release run | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 passed (lock, frozen and record included), figures equal to run 43's | 8eac71f, run 44 |
+| Sustained quotes per 1,000 cycles | at least 1,000 | 1,000 | b1f47f8, run 56 (bench workload) |
+| Query to response, worst bank | at most 7 cycles | 7 in all four banks, on the RTL and on the synthesized and final netlists | b1f47f8, run 56 (bench and gate simulation, latency test) |
+| Quote to top-of-book, worst tier | at most 9 cycles | 9 | b1f47f8, run 56 (bench latency) |
+| Cells (synthesized) | planned 75,894 (the statement of work's estimate was 85,000), at most 170,000 | 75,894 at ENTRIES 8, 40 macros; netlist SHA-1 c35aaf6c, release 1.2's | b1f47f8, run 56 |
+| Cells' power, workload, SS (sign-off total less macros) | at least 10% below release 1.2's 26.640 mW, so at most 23.976 mW | 24.296 mW, 8.8% lower (estimate; not met, pending cell_power_target) | b1f47f8, run 56 (power breakdown) |
+| Hold buffers in the finished layout | at most half of release 1.2's 4,257 | 1,641 | b1f47f8, run 56 (power breakdown) |
+| Cell area (cell_area_um2) | below release 1.2's 15,525.8 um2 | 15,234.4 um2 | b1f47f8, run 56 |
+| Utilization after the scan swap | 62% | 62.23% | b1f47f8, run 56 (own check) |
+| Outline | 1.4:1, frozen die | die 403.812 x 289.440 um, core 399.492 x 285.120 um | b1f47f8, run 56 |
+| Die area | at most 116,880 um2 | 116,879 um2 | b1f47f8, run 56 |
+| Interface (ports, pins, pin order, outline) | release 1.2's | 0 changes (frozen class, from release 1.2's finished DEF) | b1f47f8, run 56 |
+| SLVT share | at most 28% of cells | 3.49% (release 1.2: 12.10%) | b1f47f8, run 56 (own check) |
+| Coverage (lines, branches) | 90% | 100%, 100% | b1f47f8, run 56 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | b1f47f8, run 56 |
+| Global-route overflow before detailed routing | none | 2 tracks over the adjusted capacity on 2 M3 edges, 0 edges short of free tracks (not met, pending grt_overflow); release 1.2: 0 | b1f47f8, run 55 |
+| Router DRC markers | none | 0 | b1f47f8, run 56 (routing) |
+| Keep-out, M1 to M4 shapes and instances inside | none | 0 | b1f47f8, run 56 (own check) |
+| Setup slack after routing, func, SS | at least +35 ps (release 1.3) | +46.1 ps (sign-off, estimate; release 1.2: +25.1); +43.9 ps (flow, estimate) | b1f47f8, run 56 |
+| Hold slack after routing, FF | at least 0 | +5.6 ps (sign-off, estimate), at bank 1 row s1 d0's ce_in; +10.5 ps (flow, estimate); release 1.2: +13.8 | b1f47f8, run 56 |
+| Slew at SS, every pin | at most 320 ps | worst 319.2 ps | b1f47f8, run 56 |
+| Clock skew at the port registers | at most 42.7 ps | 23.2 ps (FF), 28.6 ps (SS) | b1f47f8, run 56 |
+| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 34.3 to 81.7 ps, 2 below the window (not met, pending sram_lead_window); SS 56.2 to 122.6 ps, all inside (flow's extraction, estimate) | b1f47f8, run 56 (clock report) |
+| SRAM chain wire off the wide rule | at most 1.0 um a pin (plan) | 3 of 98 nets over, worst 4.81 um against 2.00 um (not met, pending sram_chain_rule); release 1.2: 4 of 103 over | b1f47f8, run 56 (own check) |
+| Static IR drop at SS, M9 straps fed along their length | at most 3% per rail, 18.9 mV at 0.63 V | VDD 1.80% (11.3 mV), VSS 1.54% (9.7 mV) (estimate) | b1f47f8, run 56 |
+| Power, workload, SS | | 223.5 mW, 199.2 of it in the macros (estimate; release 1.2: 225.9) | b1f47f8, run 56 |
+| Hold buffers on SRAM inputs / SRAM clock buffers | | 4 on 6 pins / 98 (release 1.2: 11 on 8 pins / 103) | b1f47f8, run 56 (clock report) |
+| Scan shift at 250 MHz | passes | 16 chains of 1,267 to 1,298 flops, 20,578 flops, pass | b1f47f8, run 56 (own check) |
+| Hand-off GDS is the signed-off GDS | same bytes | same bytes: SHA-1 45fa0e3c in build/views and the finished layout's results, equal to the GDS the release run read | b1f47f8, run 58 (`make hand-off-gds`) |
+| DRC, LVS, equivalence, gate simulation | pass | pass | b1f47f8, run 56 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included) | b1f47f8, run 56 |
+| Release run | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 passed (lock, frozen and record included), figures equal to run 56's | b1f47f8, run 57 |
 
 Runs and their records are in [runs/](runs/runs.rst).
 
@@ -105,8 +127,9 @@ The project needs the installed `signoff` command (the project's sign-off), the 
 implementation tools described in [tools/README.rst](tools/README.rst), the OpenROAD flow
 scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and Python 3.
 
-The test command, which CI runs through `.ci/run` (28 minutes with an empty HOME on a clean
-clone of 927b195, run 45), is
+The test command, which CI runs through `.ci/run` (85 minutes with an empty HOME on a clean
+clone of 5f29b15, run 60, while the release run shared the machine; 28 minutes alone on
+release 1.2's commit 927b195, run 45), is
 
     make ci
 
@@ -114,10 +137,12 @@ It runs the reference model's checks, the testbench with coverage and mutants th
 `signoff run signoff/constance_qb.toml --only lock,design,bench,coverage,mutants`,
 synthesis, the full-size flow through placement, the floorplan and scan check, the early
 sign-off run on the placed design, the placed-slack check, the equivalence proof of the
-placed netlist, the flow on through detailed routing and the GDS, the chain ECO and its GDS,
-the keep-out check, the chain check with its failing cases, the check of router DRC
-markers and routed slack, the equivalence proof of the final netlist, the hand-off views
-with their load check (and that check's failing case), and the layout picture.
+placed netlist, the flow on through detailed routing, the routed ECO and the GDS, the
+keep-out check, the chain check with its failing cases, the failing cases of the power
+breakdown, the margin comparison and the scan-link listing, the check of router DRC markers
+and routed slack, the clock report's failing case, the equivalence proof of the final
+netlist, the hand-off views with their load check (and that check's failing case), and the
+layout picture. The chain ECO of release 1.2 no longer runs (`CHAIN_ECO=1` brings it back).
 
 | Target | What it does |
 |---|---|
@@ -125,7 +150,11 @@ with their load check (and that check's failing case), and the layout picture.
 | `make bench` | the twelve testbench runs on the RTL, as sign-off runs them |
 | `make synth` | synthesis to `build/synth/constance_qb.v` |
 | `make floorplan`, `place`, `cts`, `route`, `finish` | the layout stages, each redone only when its inputs change |
-| `make eco` | the metal-only ECO of the SRAM clock chains on the finished layout, its final report and GDS (flow variant eco), the layout that is signed off |
+| `make eco` | the finished layout that the checks, views and sign-off read: the main flow's, since the chains go first in the main route; with `CHAIN_ECO=1`, release 1.2's metal-only ECO of the SRAM clock chains on it (flow variant eco) |
+| `make power-breakdown` | the cells' power, count, area and Vt mix by group (clock network, registers, logic, hold buffers, port and repair buffers), the hold buffers by stage and protected pin, and the gated registers with their enables' activity, from the last sign-off run; `power-breakdown-broken` shows it failing |
+| `make stage-defs` | the DEF and netlist of the placed, tree and routed databases where they are missing, which the power breakdown reads and asks for |
+| `make margins-tables`, `make hold-margins` | each endpoint's hold slack at FF and setup slack at SS at each repair's view, on the flow's extraction and on the sign-off's, and their comparison by stage; `hold-margins-broken` shows the comparison failing |
+| `make scan-links` | each scan link with its hold buffers, both flops' clock arrival at FF and its length; `scan-links-broken` shows it failing |
 | `make check-chains` | each SRAM clock chain net's wire by layer and width against the bound of 1.0 um a pin off the rule; `check-chains-broken` shows it failing |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains and layers |
 | `make check-keepout` | counts every M1 to M4 shape and every instance inside the keep-out of the finished layout; `check-keepout-broken` shows it failing |
@@ -133,7 +162,7 @@ with their load check (and that check's failing case), and the layout picture.
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make views` | the hand-off views in build/views (`VIEW_DIR`): GDS, LEF, Liberty at SS and FF, netlist, SPEF and both modes' SDC at each corner |
 | `make views-check` | loads the views as the chip does, for each corner and mode, and fails on any unmatched pin, port or cell; `views-check-broken` shows it failing |
-| `make signoff` | the whole sign-off on the ECO's layout, then the project's own checks (query latency per bank on the RTL and both netlists, scan shift, four-state reset check, SLVT share, clock report, chain check, floorplan and keep-out); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | the whole sign-off on the finished layout, then the power breakdown and the project's own checks (query latency per bank on the RTL and both netlists, scan shift, four-state reset check, SLVT share, clock report, chain check, floorplan and keep-out); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make hand-off-gds` | fails unless the hand-off GDS and the finished layout's GDS are byte for byte the GDS that the last sign-off run read; run it after `make signoff` and `make views`; `hand-off-gds-broken` shows it failing |
 | `make clock-report` | the registers' and each SRAM's clock arrival, each SRAM's lead at FF and SS against the plan's windows, the four checks of the lead per SRAM, the SRAM clock buffers and the hold buffers on SRAM inputs; `clock-report-broken` shows it failing |
 | `make latency-figures` | each bank's query latency from a sign-off report; `latency-figures-broken` shows it failing |
