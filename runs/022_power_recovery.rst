@@ -331,4 +331,5 @@ hand-off GDS and the finished layout's GDS both SHA-1 45fa0e3c, the GDS that run
 
 ``make ci`` through ``.ci/run`` on a clean clone of 5f29b15 with an empty HOME and a bare
 environment passed in 85 minutes beside the release run (run 60), with the same routed
-database as run 55.
+database as run 55, and so did a clean clone of 8e6a3a1, which adds ``make stage-defs``, in 72
+minutes (run 61).

@@ -66,6 +66,7 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 58    views of run 55     b1f47f8   n/a         n/a        n/a        n/a         n/a       73,102       022_power_recovery.rst
 59    routing trials      scratch   n/a         n/a        n/a        0 to 2      n/a       n/a          022_power_recovery.rst
 60    make ci (CI)        5f29b15   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
+61    make ci (CI)        8e6a3a1   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 15 to 22 carry the west input register. Run 15 ran on a working tree that was never
@@ -131,5 +132,6 @@ views-check`` and ``make hand-off-gds`` there. Run 59 is three global-route tria
 tree database (record 022, Global-route overflow). Run 60 is ``make ci`` through ``.ci/run`` on a
 clean clone of 5f29b15 with an empty HOME and a bare environment, which passed in 85 minutes
 beside the release run (run 57), with the same routed database as run 55; run 61 is the same on
-8e6a3a1, which adds ``make stage-defs`` and the records. The overflow of runs 51 to 60 is tracks over the
+8e6a3a1, which adds ``make stage-defs`` and the records, and passed in 72 minutes, beside the
+release run for its first 43. The overflow of runs 51 to 60 is tracks over the
 adjusted capacity; no gcell edge was short of free tracks.

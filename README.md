@@ -127,9 +127,9 @@ The project needs the installed `signoff` command (the project's sign-off), the 
 implementation tools described in [tools/README.rst](tools/README.rst), the OpenROAD flow
 scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and Python 3.
 
-The test command, which CI runs through `.ci/run` (85 minutes with an empty HOME on a clean
-clone of 5f29b15, run 60, while the release run shared the machine; 28 minutes alone on
-release 1.2's commit 927b195, run 45), is
+The test command, which CI runs through `.ci/run` (72 minutes with an empty HOME on a clean
+clone of 8e6a3a1, run 61, and 85 on 5f29b15, run 60, both while the release run shared the
+machine; 28 minutes alone on release 1.2's commit 927b195, run 45), is
 
     make ci
 
