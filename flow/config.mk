@@ -61,7 +61,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # most at both. The lead grows with the tree's slow-to-fast ratio of about 1.6, and 80 and 130 ps
 # lie over 30 ps inside both windows. The SRAM chains start from two SRAM roots at the root net's
 # ends and run on a wide rule on M6 and M7 with hops of up to 150 um, so that the far SRAMs lead
-# as well as the near ones (plan, SRAM clock lead).
+# as well as the near ones (plan, SRAM clock lead). The SRAM_CLOCK_ROOT_TAPS chains that are
+# latest at FF without it start on the root net itself, with their first buffer beside the core's
+# root: on release 1.3's layout bank 1 row s3, at the end of the longest chain, led by only 34 ps.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_LEAD_FAST = 80
@@ -69,6 +71,7 @@ export SRAM_CLOCK_LEAD_SLOW = 130
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_HOP = 150
 export SRAM_CLOCK_TAPS_PER_NET = 2
+export SRAM_CLOCK_ROOT_TAPS = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export TREE_SDC_FILE = $(SDC_FILE)

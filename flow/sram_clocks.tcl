@@ -14,6 +14,7 @@
 
 # The flow sources this file inside a procedure, so what the procedures below share is global.
 global sram_scenes sram_lead sram_taps sram_target sram_register_mean sram_tap_arrivals sram_chains
+global sram_root_nets root_net model dbu hop
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_scenes { fast slow }
@@ -95,8 +96,13 @@ estimate_parasitics -placement
 # SRAM roots: buffers of the SRAMs' own on the root net, one beside its driver by the clock port
 # and one beside the first buffer that the root net feeds in the core. The root net is one long
 # wire into the core, so a pin at either end adds little more than its own capacitance to the
-# registers' path, and each root feeds any number of chains. A chain taps the root net only
-# through them: chains on the root net itself slowed every register by 70 ps in a trial.
+# registers' path, and each root feeds any number of chains. A chain may also start on the root net
+# itself, with its first buffer beside either root: that buffer then drives the chain's first hop,
+# and the chain saves the root's buffer and the buffer beside it. Its load on the root net is one
+# buffer input, as a root's is. What slowed every register by 70 ps in a trial was chains whose
+# first hop of wire hung on the root net; the first buffer at the root's place keeps that wire off.
+# The far SRAMs need it: at the one end of the longest chain, bank 1 row s3's pair led by only
+# 34 ps at FF on release 1.3's extraction, where the window starts at 45 (plan, SRAM clock lead).
 set port_net [[$block findBTerm clk] getNet]
 set root_loads [$port_net getITerms]
 if { [llength $root_loads] != 1 } {
@@ -127,11 +133,16 @@ foreach { name place } [list sram_clock_root_buffer [pin_location [lindex $root_
   lappend sram_roots $root
 }
 set sram_root_nets [lmap root $sram_roots { [$root findITerm Y] getNet }]
+set root_places [list [pin_location [lindex $root_sinks 0]] [pin_location [$root_driver findITerm Y]]]
 
-# Tap pins: the SRAM roots' outputs, inputs of buffers and clock gates on ungated nets of the
+# Tap pins: the SRAM roots' outputs, the SRAM roots' inputs on the root net (where a chain's first
+# buffer takes the root's place), inputs of buffers and clock gates on ungated nets of the
 # clock's own polarity below the root net, and the drivers of those nets
 set frontier [list [list $root_net 0]]
 set sram_taps [lmap root $sram_roots { list [[$root findITerm Y] getNet] [$root getName]/Y [pin_location [$root findITerm Y]] }]
+foreach root $sram_roots place $root_places {
+  lappend sram_taps [list $root_net [$root getName]/A $place]
+}
 set tree_nets 0
 while { [llength $frontier] > 0 } {
   lassign [lindex $frontier 0] net inverted
@@ -285,43 +296,80 @@ proc remove_chain { index pins } {
 # Rounds: choose each chain's tap and stations, build the chains, legalize, measure and fit the
 # chains' delay at each corner. A chain may take up to four stations beyond what its hops need,
 # for delay. A tree net feeds SRAM_CLOCK_TAPS_PER_NET chains at most, because their load slows
-# its registers against the rest. The SRAM roots feed any number.
+# its registers against the rest. The SRAM roots, and the root net through first buffers at the
+# roots' places, feed any number.
 set model(fast) {5.0 17.0 0.05}
 set model(slow) {8.0 27.0 0.05}
+
+# The cheapest tap and station count for one group, as {net place stations length cost miss_fast}.
+# Taps on the root net count only where direct is true, and tree nets that already feed
+# SRAM_CLOCK_TAPS_PER_NET chains in taken are passed over.
+proc choose_plan { group direct taken } {
+  global sram_taps sram_tap_arrivals sram_target sram_root_nets root_net model dbu hop
+  set places [lmap pin $group { pin_location $pin }]
+  set end [list [expr { [tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places]) }] \
+    [expr { [tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places]) }]]
+  set best ""
+  foreach tap $sram_taps arrival_fast $sram_tap_arrivals(fast) arrival_slow $sram_tap_arrivals(slow) {
+    lassign $tap net tap_name place
+    if { $net eq $root_net && !$direct } {
+      continue
+    }
+    if { [lsearch -exact $sram_root_nets $net] < 0 && $net ne $root_net && [dict exists $taken $net] && [dict get $taken $net] >= $::env(SRAM_CLOCK_TAPS_PER_NET) } {
+      continue
+    }
+    set way [distance $place $end]
+    set length [expr { $way / double($dbu) }]
+    set needed [expr { max([llength $group], int(ceil($way / $hop)) + 1) }]
+    for { set stations $needed } { $stations <= $needed + 4 } { incr stations } {
+      # 1 ps off the aim at either corner weighs as much as 25 um of chain.
+      lassign $model(fast) fixed per_buffer per_um
+      set miss_fast [expr { $arrival_fast + $fixed + $per_buffer * $stations + $per_um * $length - $sram_target(fast) }]
+      lassign $model(slow) fixed per_buffer per_um
+      set miss_slow [expr { $arrival_slow + $fixed + $per_buffer * $stations + $per_um * $length - $sram_target(slow) }]
+      set cost [expr { abs($miss_fast) + abs($miss_slow) + $length / 25.0 }]
+      if { $best eq "" || $cost < [lindex $best 4] } {
+        set best [list $net $place $stations $length $cost $miss_fast]
+      }
+    }
+  }
+  return $best
+}
+
+# Each first buffer on the root net loads every register's path: with all twenty chains free to
+# take the root net, seventeen did, and the registers' mean arrival rose by 60 ps at FF in a
+# trial (runs/022). So only the SRAM_CLOCK_ROOT_TAPS groups that the other taps leave latest at
+# the fast corner, and late at all, may start there; they are chosen in the first round.
 set built 0
 for { set round 0 } { $round < 3 } { incr round } {
   if { $round > 0 } {
     measure_aim
   }
+  if { $round == 0 } {
+    set lateness {}
+    set taken [dict create]
+    foreach group $groups {
+      set plan [choose_plan $group 0 $taken]
+      dict incr taken [lindex $plan 0]
+      lappend lateness [list [llength $lateness] [lindex $plan 5]]
+    }
+    set direct_groups {}
+    foreach item [lrange [lsort -real -decreasing -index 1 $lateness] 0 [expr { $::env(SRAM_CLOCK_ROOT_TAPS) - 1 }]] {
+      if { [lindex $item 1] > 0 } {
+        lappend direct_groups [lindex $item 0]
+      }
+    }
+    set named {}
+    foreach index $direct_groups {
+      lappend named "[iterm_name [lindex $groups $index 0]] ([format %.1f [lindex $lateness $index 1]] ps late)"
+    }
+    utl::info FLW 948 "SRAM clocks: [llength $direct_groups] chains may start on the root net: [join $named {, }]."
+  }
   set taken [dict create]
   set plans {}
   set index 0
   foreach group $groups {
-    set places [lmap pin $group { pin_location $pin }]
-    set end [list [expr { [tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places]) }] \
-      [expr { [tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places]) }]]
-    set best ""
-    foreach tap $sram_taps arrival_fast $sram_tap_arrivals(fast) arrival_slow $sram_tap_arrivals(slow) {
-      lassign $tap net tap_name place
-      if { [lsearch -exact $sram_root_nets $net] < 0 && [dict exists $taken $net] && [dict get $taken $net] >= $::env(SRAM_CLOCK_TAPS_PER_NET) } {
-        continue
-      }
-      set way [distance $place $end]
-      set length [expr { $way / double($dbu) }]
-      set needed [expr { max([llength $group], int(ceil($way / $hop)) + 1) }]
-      for { set stations $needed } { $stations <= $needed + 4 } { incr stations } {
-        # 1 ps off the aim at either corner weighs as much as 25 um of chain.
-        lassign $model(fast) fixed per_buffer per_um
-        set miss_fast [expr { $arrival_fast + $fixed + $per_buffer * $stations + $per_um * $length - $sram_target(fast) }]
-        lassign $model(slow) fixed per_buffer per_um
-        set miss_slow [expr { $arrival_slow + $fixed + $per_buffer * $stations + $per_um * $length - $sram_target(slow) }]
-        set cost [expr { abs($miss_fast) + abs($miss_slow) + $length / 25.0 }]
-        if { $best eq "" || $cost < $best_cost } {
-          set best [list $net $place $stations $length]
-          set best_cost $cost
-        }
-      }
-    }
+    set best [choose_plan $group [expr { [lsearch -exact $direct_groups $index] >= 0 }] $taken]
     lassign $best net place stations length
     dict incr taken $net
     if { $built } {
