@@ -62,7 +62,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # lie over 30 ps inside both windows. The SRAM chains start from two SRAM roots at the root net's
 # ends and run on a wide rule on M6 and M7 with hops of up to 150 um, so that the far SRAMs lead
 # as well as the near ones (plan, SRAM clock lead). The SRAM_CLOCK_ROOT_TAPS chains that are
-# latest at FF without it start on the root net itself, with their first buffer beside the core's
+# latest at FF without it start on the root net itself, with their first buffer beside the port's
 # root: on release 1.3's layout bank 1 row s3, at the end of the longest chain, led by only 34 ps.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L

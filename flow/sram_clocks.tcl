@@ -97,12 +97,15 @@ estimate_parasitics -placement
 # and one beside the first buffer that the root net feeds in the core. The root net is one long
 # wire into the core, so a pin at either end adds little more than its own capacitance to the
 # registers' path, and each root feeds any number of chains. A chain may also start on the root net
-# itself, with its first buffer beside either root: that buffer then drives the chain's first hop,
-# and the chain saves the root's buffer and the buffer beside it. Its load on the root net is one
-# buffer input, as a root's is. What slowed every register by 70 ps in a trial was chains whose
-# first hop of wire hung on the root net; the first buffer at the root's place keeps that wire off.
-# The far SRAMs need it: at the one end of the longest chain, bank 1 row s3's pair led by only
-# 34 ps at FF on release 1.3's extraction, where the window starts at 45 (plan, SRAM clock lead).
+# itself, with its first buffer beside the root buffer by the port: that buffer then drives the
+# chain's first hop, and the chain saves the SRAM root's buffer and the buffer beside it. Its load
+# is one buffer input at the root net's driver, off the far end of the long root wire. Chains whose
+# first hop of wire hung on the root net slowed every register by 70 ps in a trial; first buffers
+# at the core's end of the root net, without that wire, still moved the registers' mean 12 ps later
+# and raised the root wire's slew at SS from 52 to 89 ps, and setup at global route fell from
+# +35.4 to +0.1 ps (runs/022, trial 7b). The far SRAMs need it: bank 1 row s3's pair, at the end of
+# the longest chain, led by only 34 ps at FF on release 1.3's first layout, where the window starts
+# at 45 (plan, SRAM clock lead).
 set port_net [[$block findBTerm clk] getNet]
 set root_loads [$port_net getITerms]
 if { [llength $root_loads] != 1 } {
@@ -135,14 +138,12 @@ foreach { name place } [list sram_clock_root_buffer [pin_location [lindex $root_
 set sram_root_nets [lmap root $sram_roots { [$root findITerm Y] getNet }]
 set root_places [list [pin_location [lindex $root_sinks 0]] [pin_location [$root_driver findITerm Y]]]
 
-# Tap pins: the SRAM roots' outputs, the SRAM roots' inputs on the root net (where a chain's first
+# Tap pins: the SRAM roots' outputs, the port root's input on the root net (where a chain's first
 # buffer takes the root's place), inputs of buffers and clock gates on ungated nets of the
 # clock's own polarity below the root net, and the drivers of those nets
 set frontier [list [list $root_net 0]]
 set sram_taps [lmap root $sram_roots { list [[$root findITerm Y] getNet] [$root getName]/Y [pin_location [$root findITerm Y]] }]
-foreach root $sram_roots place $root_places {
-  lappend sram_taps [list $root_net [$root getName]/A $place]
-}
+lappend sram_taps [list $root_net [[lindex $sram_roots 1] getName]/A [lindex $root_places 1]]
 set tree_nets 0
 while { [llength $frontier] > 0 } {
   lassign [lindex $frontier 0] net inverted
@@ -296,8 +297,8 @@ proc remove_chain { index pins } {
 # Rounds: choose each chain's tap and stations, build the chains, legalize, measure and fit the
 # chains' delay at each corner. A chain may take up to four stations beyond what its hops need,
 # for delay. A tree net feeds SRAM_CLOCK_TAPS_PER_NET chains at most, because their load slows
-# its registers against the rest. The SRAM roots, and the root net through first buffers at the
-# roots' places, feed any number.
+# its registers against the rest. The SRAM roots, and the root net through first buffers beside
+# the port root, feed any number.
 set model(fast) {5.0 17.0 0.05}
 set model(slow) {8.0 27.0 0.05}
 
@@ -337,9 +338,10 @@ proc choose_plan { group direct taken } {
 }
 
 # Each first buffer on the root net loads every register's path: with all twenty chains free to
-# take the root net, seventeen did, and the registers' mean arrival rose by 60 ps at FF in a
-# trial (runs/022). So only the SRAM_CLOCK_ROOT_TAPS groups that the other taps leave latest at
-# the fast corner, and late at all, may start there; they are chosen in the first round.
+# take the root net at the core's end, seventeen did, and the registers' mean arrival rose by
+# 60 ps at FF in a trial (runs/022, trial 7a). So only the SRAM_CLOCK_ROOT_TAPS groups that the
+# other taps leave latest at the fast corner, and late at all, may start there; they are chosen
+# in the first round.
 set built 0
 for { set round 0 } { $round < 3 } { incr round } {
   if { $round > 0 } {
