@@ -1,5 +1,6 @@
 # Copies of a finished database: one SRAM read data pin left open, one hold buffer on an SRAM
-# input with its input open, and one SRAM clock net with a second driver
+# input with its input open (one is put in where the layout has none), and one SRAM clock net
+# with a second driver
 
 read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
@@ -40,15 +41,45 @@ foreach macro $macros {
     }
   }
 }
-if { $hold eq "" } {
-  error "No hold buffer on an SRAM input."
+if { $hold ne "" } {
+  set hold_input [$hold findITerm A]
+  set hold_net [$hold_input getNet]
+  $hold_input disconnect
+  puts "Left the input of [$hold getName] open."
+  write_db $out_dir/hold_open.odb
+  $hold_input connect $hold_net
+} else {
+  # A layout with no hold buffer on an SRAM input (release 1.3) gets one in the copy: a buffer
+  # named as the repairs name theirs, between an SRAM input and its net, with its input open.
+  set macro [lindex $macros 0]
+  set pin ""
+  foreach iterm [$macro getITerms] {
+    if { $pin eq "" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk" } {
+      set pin $iterm
+    }
+  }
+  if { $pin eq "" } {
+    error "No connected SRAM input to put a hold buffer on."
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if { $master eq "NULL" } {
+    error "No BUFx2_ASAP7_75t_L in the database's libraries."
+  }
+  set hold [odb::dbInst_create $block $master hold999999]
+  $hold setLocation {*}[$macro getLocation]
+  $hold setPlacementStatus PLACED
+  set pin_net [$pin getNet]
+  $pin disconnect
+  set hold_net [odb::dbNet_create $block hold_case_net]
+  $pin connect $hold_net
+  [$hold findITerm Y] connect $hold_net
+  puts "Put hold999999 with its input open on [$macro getName]/[[$pin getMTerm] getName]."
+  write_db $out_dir/hold_open.odb
+  $pin disconnect
+  odb::dbInst_destroy $hold
+  odb::dbNet_destroy $hold_net
+  $pin connect $pin_net
 }
-set hold_input [$hold findITerm A]
-set hold_net [$hold_input getNet]
-$hold_input disconnect
-puts "Left the input of [$hold getName] open."
-write_db $out_dir/hold_open.odb
-$hold_input connect $hold_net
 
 # Second driver on an SRAM clock net
 set macro [lindex $macros 0]
