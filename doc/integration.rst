@@ -13,9 +13,9 @@ The quote decoders abut the west edge, the query, response and top-of-book logic
 the east, and the time base, register bus, scan access, clk and rst_n come in from the
 south. The north edge has no pins. Coordinates are in um from the die's lower-left corner.
 Every figure in this section and the next is from run 30, the layout of commit 9361852. The
-outline, ports, pins and pin order have not changed since: release 1.3's sign-off (run 56)
+outline, ports, pins and pin order have not changed since: release 1.3's sign-off (run 64)
 found 0 changes in each against release 1.2's finished layout, and ``make pin-table`` on
-release 1.3's finished DEF writes the same pins as doc/pins.rst holds from run 30.
+release 1.3's finished DEF (run 63) writes the same pins as doc/pins.rst holds from run 30.
 
 Outline
 ~~~~~~~
@@ -69,7 +69,7 @@ cells and of all M1 to M4 shapes. It holds a hard placement blockage and routing
 on M1 to M4, and no standard-cell row crosses it, so no rail, tap or fill cell lands
 there. The buses and the power grid's straps pass over it on M5 and above. On run 30's
 layout the keep-out check found no M1 to M4 shape and no instance inside the monitor area,
-and so it did on release 1.3's (run 56).
+and so it did on release 1.3's (run 65).
 
 
 Power
@@ -111,7 +111,8 @@ sign-off of release 1.1, is the first to do so:
 ======================================  ======  ==========  ===============  ===============
 Run                                     Corner  Power (mW)  VDD drop         VSS drop
 ======================================  ======  ==========  ===============  ===============
-run 56, sign-off of release 1.3         SS      223.5       1.80% (11.3 mV)  1.54% (9.7 mV)
+run 64, sign-off of release 1.3         SS      223.6       1.82% (11.5 mV)  1.57% (9.9 mV)
+run 56, release 1.3's first layout      SS      223.5       1.80% (11.3 mV)  1.54% (9.7 mV)
 run 43, sign-off of release 1.2         SS      225.9       1.75% (11.1 mV)  1.56% (9.8 mV)
 run 37, sign-off of release 1.1         SS      225.9       1.75% (11.0 mV)  1.57% (9.9 mV)
 run 31, sign-off of release 1.0         TT      229.9       1.45% (10.1 mV)  1.50% (10.5 mV)
@@ -119,12 +120,13 @@ trial at SS on release 1.0's layout     SS      226.3       1.58% (10.0 mV)  1.5
 run 30, the flow's final report         SS      232         2.73% (17.2 mV)  2.93% (18.4 mV)
 ======================================  ======  ==========  ===============  ===============
 
-Run 56 is on the layout of commit b1f47f8 (release 1.3, a new layout of the same netlist), run
-43 on that of commit 8eac71f (the chain ECO on release 1.1's layout), run 37 on that of commit
-c4392ae, the others on that of commit 9361852. The trial at SS ran only the sign-off's power and
-IR classes, not a whole sign-off. In run 56 the macros drew 199.2 mW of the total and the cells
-24.3 mW (release 1.2: 26.6 mW), and the worst points lie at (160.8, 3.0) um on VDD, at an SRAM
-clock buffer by the south core edge, and at (67.9, 286.7) um on VSS, by the north core edge. In
+Run 64 is on the layout of commit 1bb960c (release 1.3, a new layout of the same netlist), run
+56 on release 1.3's first layout (commit b1f47f8), run 43 on that of commit 8eac71f (the chain
+ECO on release 1.1's layout), run 37 on that of commit c4392ae, the others on that of commit
+9361852. The trial at SS ran only the sign-off's power and IR classes, not a whole sign-off. In
+run 64 the macros drew 199.2 mW of the total and the cells 24.4 mW (release 1.2: 26.6 mW), and
+the worst points lie at (160.8, 3.0) um on VDD, at an SRAM clock buffer by the south core edge,
+and at (67.9, 286.7) um on VSS, at an SRAM clock buffer by the north core edge. In
 runs 37 and 43 they lay at (28.3, 3.0) um on VDD and at (102.1, 144.2) um on VSS. Every
 figure in the table rests on the SRAMs' typical-only views, and the first four also on the
 statement of work's macro power, so all of them are estimates.
@@ -167,17 +169,17 @@ apart 33.9 mV.
 ===========================  ========================================================
 Item                         Requirement at SS, 0.63 V
 ===========================  ========================================================
-current                      223.5 mW, about 355 mA on each rail (run 56,
+current                      223.6 mW, about 355 mA on each rail (run 64,
                              estimate), about 20 mA for each M9 strap
 feed points                  on every one of the 18 VDD and 19 VSS M9 straps, at most
                              about 43 um apart along each
-drop left outside the block  7.6 mV (1.20 points) on VDD and 9.2 mV (1.46 points) on
-                             VSS, of the 18.9 mV limit (run 56)
+drop left outside the block  7.4 mV (1.18 points) on VDD and 9.0 mV (1.43 points) on
+                             VSS, of the 18.9 mV limit (run 64)
 ===========================  ========================================================
 
 The drop left outside the block covers the chip's grid up to the feed points and the drop
-along the straps between them, about 2.4 mV at a 43 um spacing, so about 6.8 mV remains
-for the chip's grid itself on VSS and about 5.2 mV on VDD. These shares rest on run 56 and,
+along the straps between them, about 2.4 mV at a 43 um spacing, so about 6.6 mV remains
+for the chip's grid itself on VSS and about 5.0 mV on VDD. These shares rest on run 64 and,
 for the spacing, on the flow's load, and are estimates. The chip's drop at the feed points adds to the block's own one for one.
 
 
@@ -205,19 +207,19 @@ Clock
 
 One tree of 1,580 buffers (529 BUFx4f, 326 BUFx6f and 725 BUFx12f) runs from clk to the
 20,580 register clock pins, with 125 clock gates on the register groups. The figures below are
-the clock report on the layout of release 1.3 (commit b1f47f8, run 56) in func mode, with clk driven as the constraints drive it. The report gives the registers' mean arrival, their spread
+the clock report on the layout of release 1.3 (commit 1bb960c, run 65) in func mode, with clk driven as the constraints drive it. The report gives the registers' mean arrival, their spread
 and the SRAM lead on the flow's own extraction, and those figures are used here. It gives
 the earliest and latest arrivals on placement estimates only.
 
 ===================================  ==============  ==============  ===========================
 Figure (ps)                          FF              SS              Source
 ===================================  ==============  ==============  ===========================
-registers' mean clock arrival        180.5           295.7           run 56, extracted
-spread of the register arrivals      34.0            43.5            run 56, extracted
-earliest to latest register arrival  172.0 to 198.5  289.1 to 317.5  run 56, placement estimate
-SRAM clock lead, mean over the 40    64.3            102.4           run 56, extracted, estimate
-SRAM clock lead, range over the 40   34.3 to 81.7    56.2 to 122.6   run 56, extracted, estimate
-SRAMs outside the window             2               0               run 56, extracted, estimate
+registers' mean clock arrival        182.3           299.5           run 65, extracted
+spread of the register arrivals      34.0            42.9            run 65, extracted
+earliest to latest register arrival  175.1 to 201.6  294.4 to 320.4  run 65, placement estimate
+SRAM clock lead, mean over the 40    66.6            105.0           run 65, extracted, estimate
+SRAM clock lead, range over the 40   50.9 to 79.2    74.1 to 120.6   run 65, extracted, estimate
+SRAMs outside the window             0               0               run 65, extracted, estimate
 window for the lead                  45 to 163       21 to 161       plan, estimate
 ===================================  ==============  ==============  ===========================
 
@@ -226,24 +228,22 @@ at the clk pin. Both SDC files take that arrival from the timer through at_mean_
 so sign-off counts the budgets from the arrival on its own extraction.
 
 The SRAM clock pins hang on the register tree ahead of the registers' mean arrival by a
-lead, through chains on a wide rule from two SRAM roots on the root net (plan, SRAM clock
-structure). The window is the one the plan derives (SRAM clock lead), the range in which
-the SRAM inputs meet hold without hold buffers and the read data meets hold at the flops,
-with 10 ps of margin. On release 1.3's layout 38 of the 40 SRAMs lead inside the window at
-both corners, and the two of bank 1 row s3, on the longest chain, lead by 34.3 and 34.5 ps at
-FF (pending list, sram_lead_window); their input hold at FF is still +38.9 and +43.1 ps on the
-same extraction, and the sign-off's hold passes. Release 1.2 had all 40 inside. Since release
-1.3 the chains go first in the main route, held to M6 and M7, and three chain nets keep 3.9 to
-4.8 um of narrow wire beyond their pins (pending list, sram_chain_rule). Four hold buffers
-remain on 6 SRAM input pins, against 11 on 8 in release 1.2 and 245 in release 1.0. The lead
-asks nothing more of
+lead, through chains on a wide rule from two SRAM roots on the root net, three of them from
+the root net itself by the port (plan, SRAM clock structure). The window is the one the plan
+derives (SRAM clock lead), the range in which the SRAM inputs meet hold without hold buffers and
+the read data meets hold at the flops, with 10 ps of margin. On release 1.3's layout all 40
+SRAMs lead inside the window at both corners; on its first layout (b1f47f8) the two of bank 1
+row s3 led by only 34.3 and 34.5 ps at FF. Since release 1.3 the chains go first in the main
+route, held to M6 and M7, and two chain nets keep 4.3 and 17.3 um of narrow or tapered wire
+beyond their pins (pending list, sram_chain_rule). No hold buffer remains on an SRAM input,
+against 11 on 8 pins in release 1.2 and 245 in release 1.0. The lead asks nothing more of
 the chip's clock, but every figure here that touches an SRAM rests on the macros'
 typical-only views and is an estimate.
 
 In shift mode scan_en is held at 1 and clk runs at 4.0 ns on the same tree. Every port
 then has a budget of 1.6 ns from the same mean arrival, and rst_n keeps its bound of one
 functional period. The 16 chains hold 1,267 to 1,298 flops each on release 1.3's final
-netlist (run 56), stitched along the clock gates, so a load takes 1,298 shift cycles, 5.2 us.
+netlist (run 65), stitched along the clock gates, so a load takes 1,298 shift cycles, 5.2 us.
 
 What the chip's clock must give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,27 +327,27 @@ uncertainties, case analysis, loads, drivers, derates and exceptions. Each input
 budget plus the reference register's arrival (late for -max, early for -min), and each output
 delay the budget less it, both counted from the clock edge at the input of the clk driver.
 Case analysis on scan_en moves the tree's arrivals, so shift mode has a reference register of
-its own. On release 1.3's layout (commit b1f47f8, run 58) the files give:
+its own. On release 1.3's layout (commit 1bb960c, run 67) the files give:
 
 =====  ======  =========================================  ============  ===========  ==========
 Mode   Corner  Reference register                         Early (ps)    Late (ps)    Mean (ps)
 =====  ======  =========================================  ============  ===========  ==========
-func   SS      u_bank0.u_merge.merged[404]                271.942       319.441      295.693
-func   FF      u_bank1.u_merge.word[7][43]                166.252       194.547      180.400
-shift  SS      u_bank2.u_scheduler.frames_since_tick[8]   270.439       319.490      294.974
-shift  FF      u_bank3.u_scheduler.count[11]              165.079       192.629      178.848
+func   SS      u_bank0.u_merge.merged[411]                274.981       324.002      299.491
+func   FF      u_bank0.u_merge.word[7][8]                 167.731       196.640      182.185
+shift  SS      u_bank2.u_scheduler.count[9]               273.365       324.585      298.969
+shift  FF      u_bank1.u_due.u_scan.word[31]              166.731       194.707      180.721
 =====  ======  =========================================  ============  ===========  ==========
 
 =====  ======  =====================  ======================
 Mode   Corner  quote* inputs          quote*_ready outputs
                (-max / -min, ps)      (-max / -min, ps)
 =====  ======  =====================  ======================
-func   SS      660.441 / 271.942      21.559 / -271.942
-func   FF      535.547 / 166.252      146.453 / -166.252
+func   SS      665.002 / 274.981      16.998 / -274.981
+func   FF      537.640 / 167.731      144.360 / -167.731
 =====  ======  =====================  ======================
 
 Every -max delay counts from the reference register's late arrival, so against the mean an
-output's -max delay is smaller by half that register's spread (23.7 ps at SS, 14.1 ps at FF).
+output's -max delay is smaller by half that register's spread (24.5 ps at SS, 14.5 ps at FF).
 The chip's paths from the block's outputs keep that much less of the budget, and its paths
 into the inputs gain the same. The -min delays count from the early arrival, so for hold too
 the inputs gain and the outputs lose: the block accepts inputs that change that much earlier
@@ -365,34 +365,34 @@ paths from the inputs and to the outputs, setup and hold, with that of the block
 constraints. ``make views`` fails where any of the four differs by more than 0.5 ps, and it was
 seen to fail on a copy of the func file at FF whose south -min input delay was raised by
 1 ps (input hold 10.991 against 10.455 ps, on run 16's layout). On run 30 no slack differed
-by more than 0.001 ps, and so on run 58 (release 1.3). The last column times the same hand-off files through the models in the load check
+by more than 0.001 ps, and so on run 67 (release 1.3). The last column times the same hand-off files through the models in the load check
 below, where the chip's clk driver and the models' tables add their own differences:
 
 =====  ======  ============  ===============  ===============  ==============
 Mode   Corner  Check         Block's SDC,     Hand-off SDC,    Hand-off SDC,
                              flat (ps)        flat (ps)        models (ps)
 =====  ======  ============  ===============  ===============  ==============
-func   SS      input setup   48.187           48.187           47.51
-func   SS      output setup  80.577           80.576           80.38
-func   SS      input hold    68.413           68.413           68.70
-func   SS      output hold   96.624           96.624           96.73
-func   FF      input setup   193.190          193.190          193.28
-func   FF      output setup  198.192          198.192          197.79
-func   FF      input hold    36.023           36.022           38.22
-func   FF      output hold   46.050           46.050           46.07
-shift  SS      input setup   1941.744         1941.744         780.49
-shift  SS      output setup  1974.124         1974.124         1973.64
-shift  SS      input hold    66.910           66.910           67.20
-shift  SS      output hold   111.887          111.887          98.23
-shift  FF      input setup   2147.666         2147.666         849.70
-shift  FF      output setup  2158.974         2158.974         2158.88
-shift  FF      input hold    34.850           34.849           37.05
-shift  FF      output hold   51.073           51.073           47.25
+func   SS      input setup   49.910           49.911           49.94
+func   SS      output setup  73.277           73.276           72.83
+func   SS      input hold    56.436           56.436           56.29
+func   SS      output hold   94.616           94.616           94.75
+func   FF      input setup   197.444          197.444          197.37
+func   FF      output setup  205.565          205.565          205.02
+func   FF      input hold    33.309           33.309           34.23
+func   FF      output hold   46.188           46.188           46.32
+shift  SS      input setup   1938.949         1938.949         808.48
+shift  SS      output setup  1974.789         1974.789         1974.13
+shift  SS      input hold    54.820           54.820           54.67
+shift  SS      output hold   112.006          112.006          96.37
+shift  FF      input setup   2151.325         2151.325         863.99
+shift  FF      output setup  2151.420         2151.420         2150.94
+shift  FF      input hold    32.309           32.309           33.23
+shift  FF      output hold   52.109           52.109           47.32
 =====  ======  ============  ===============  ===============  ==============
 
 The models are written in func mode, with scan_en held at 0, so shift mode timed through them
-still sees the functional paths. Its input setup through the models is therefore 1.2 to 1.3 ns
-below the flat figure, and its output hold is lower too. The table is from run 58, on release
+still sees the functional paths. Its input setup through the models is therefore 1.1 to 1.3 ns
+below the flat figure, and its output hold is lower too. The table is from run 67, on release
 1.3's layout; run 30's figures on release 1.0's layout differed from these by up to 40 ps.
 
 Every figure on this page rests in part on the SRAMs' typical-only views and is an estimate.
@@ -404,7 +404,7 @@ top (``constance_qb_chip``) with one instance of the block, and the mode's const
 compares the pins of the LEF with the ports and pin groups of the Liberty, by name and
 direction, checks that every pin of the instance has its Liberty port, and runs
 ``report_checks`` at the inputs and the outputs. A warning, an error, "not found", a FAIL line
-or a session that stops early fails it. On run 58 (release 1.3) all four sessions passed, as on run 30, with 1,173 signal
+or a session that stops early fails it. On run 67 (release 1.3) all four sessions passed, as on run 30, with 1,173 signal
 pins and the supplies VDD and VSS on both sides. ``make views-check-broken`` shows the check
 failing once on a fast Liberty without the pin group of ``quote0_data[69]`` and once on func
 constraints that also load ``quote9_ready``, a port the block does not have. The first case
@@ -414,22 +414,22 @@ from the bus declaration.
 The load check also reports, from each Liberty, how much hold the worst input asks beyond a
 zero input delay counted from the reference register's early arrival, as the hand-off files
 and the sign-off count it. The figure is the hold constraint at an ideal clock transition and
-the worst data transition, less that arrival. On run 58 (release 1.3) the worst input is
-``quote2_data[38]`` at FF and ``quote1_data[49]`` at SS:
+the worst data transition, less that arrival. On run 67 (release 1.3) the worst input is
+``quote0_data[19]`` at FF and ``quote1_data[95]`` at SS:
 
 =====  ======  ===================  ===================  ===================
 Mode   Corner  Hold after the       Early arrival of     Beyond a zero
                clock pin (ps)       the reference (ps)   input delay (ps)
 =====  ======  ===================  ===================  ===================
-func   FF      135.57               166.252              -30.68
-shift  FF      135.57               165.079              -29.51
-func   SS      231.01               271.942              -40.93
-shift  SS      231.01               270.439              -39.43
+func   FF      136.77               167.731              -30.96
+shift  FF      136.77               166.731              -29.96
+func   SS      236.50               274.981              -38.48
+shift  SS      236.50               273.365              -36.87
 =====  ======  ===================  ===================  ===================
 
-A zero input delay therefore covers hold at every input, by at least 29.5 ps at FF before the
+A zero input delay therefore covers hold at every input, by at least 29.9 ps at FF before the
 8 ps hold uncertainty. Through the models, with the clk driver's transition, the worst input
-hold slack after that uncertainty is 38.22 ps in func mode at FF.
+hold slack after that uncertainty is 34.23 ps in func mode at FF.
 
 
 What was not checked
@@ -438,14 +438,13 @@ What was not checked
 * Every slack, power and drop figure rests on the SRAMs' typical-only views.
 * The spacing of the chip's feed points was tried only on the flow's load (record 018), not
   on the workload's.
-* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 141,049
-  markers in 16 rules that stock blocks also break are not judged (run 56).
-* Three SRAM clock chain nets keep 3.9 to 4.8 um of narrow M6 beyond their pins, over the
-  chain check's bound (plan, SRAM clock structure; pending list, sram_chain_rule).
-* Two SRAMs lead by 34.3 and 34.5 ps at FF, below the window's 45 ps (pending list,
-  sram_lead_window); the other 38 lead inside it at both corners.
+* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 141,905
+  markers in 16 rules that stock blocks also break are not judged (run 64).
+* Two SRAM clock chain nets keep 4.3 and 17.3 um of narrow or tapered wire beyond their
+  pins, over the chain check's bound (plan, SRAM clock structure; pending list,
+  sram_chain_rule).
 * The equivalence proofs hold scan_en at 0 and leave the scan outputs out. The scan chains
   are covered by the shift simulation of the final netlist.
 * No flat timing of the block inside a chip was run. Hold there can come out a few ps worse
-  than in the block alone, and the block keeps 5.6 ps of hold slack at FF (run 56; release
+  than in the block alone, and the block keeps 7.5 ps of hold slack at FF (run 64; release
   1.2: 13.8 ps).

@@ -817,6 +817,14 @@ The structure chosen:
   pin at either end of the root net adds its own capacitance and no wire to the registers'
   path. Chains on the root net itself, without the SRAM roots, slowed every register by
   70 ps in a trial, because their pins at the far end of the long root wire load it.
+* Since release 1.3's second layout, up to three chains that no other tap brings to their aim
+  start on the root net itself, with their first buffer beside the root buffer by the port
+  (SRAM_CLOCK_ROOT_TAPS). That buffer drives the chain's first hop, so the chain saves the SRAM
+  root's buffer and the buffer beside it, which took 36 ps at FF on the first layout, for one
+  buffer input at the root net's driver. The three are the chains that the other taps leave
+  latest at FF in the first round. At the core's end of the root wire the same three first
+  buffers moved the registers' mean 12 ps later and left setup at global route at +0.1 ps, and
+  with all twenty chains free to start there the mean moved 60 ps (runs/023, trials 7a to 7c).
 * Chains on a wide rule, 0.16 um on M6 and M7 (the first wide width in those layers' width
   table, five times the least) at twice the spacing, with hops of up to 150 um, and the
   tree's trunks and the chains kept on M6 and M7. M7 at 0.16 um has about a fifth of the
@@ -858,6 +866,10 @@ Structures tried on the way, each judged on the flow's extraction of the routed 
        trunks on M6 and M7
      - 39.3 to 82.8
      - 2
+   * - Release 1.3: the same, with the three latest chains starting beside the root buffer
+       by the port (runs/023)
+     - 50.9 to 79.2
+     - 0
 
 What it costs the registers' tree: the tree is built as before, and the SRAM chains add 103
 buffers, against 115 before. Beyond the two SRAM roots' pins on the root net, a tree net
@@ -904,11 +916,12 @@ on its layout every SRAM lies inside both windows: 48.3 to 81.5 ps at FF and 82.
 120.8 ps at SS (clock report on the flow's extraction, estimates; runs/021). Their inputs meet
 hold at FF by 26.7 and 27.8 ps with no hold buffer: the least lead of 45 ps was derived
 from the tightest SRAM input path of an older layout, and their own paths are longer.
-On release 1.3's new layout (runs/022) the two SRAMs of bank 1 row s3, on the longest chain,
-lead by 34.3 and 34.5 ps at FF, below the window, already so on the tree's estimate (15.5 ps):
-their chain's tap on the tree sets it. Their inputs meet hold at FF by 38.9 and 43.1 ps, and
-the miss stands on the pending list (sram_lead_window). The other 38 lie inside both windows
-(45.3 to 81.7 ps at FF, 56.2 to 122.6 ps at SS).
+On release 1.3's first layout (runs/022) the two SRAMs of bank 1 row s3, on the longest chain,
+led by 34.3 and 34.5 ps at FF, below the window: their chain came from the SRAM root in the core
+through five buffers, and no tap of the old structure brought it earlier. On release 1.3's
+layout, where that chain and bank 0's rows s0 and s1 start on the root net by the port, all 40
+lie inside both windows: 50.9 to 79.2 ps at FF and 74.1 to 120.6 ps at SS (clock report on the
+flow's extraction, estimates; runs/023), with no hold buffer on an SRAM input.
 
 The four checks that bound the lead, read again on the trial layout (the flow's
 extraction, with the constraints' 5% derate on cells and wires and 10% on the macros,

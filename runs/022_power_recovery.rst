@@ -255,6 +255,9 @@ at FF is +38.9 and +43.1 ps and their read-data hold +153 ps on the same extract
 sign-off's worst hold at FF (+5.6 ps) lies at bank 1 row s1 d0's ce_in, an SRAM inside the
 window. No attempt to move the tap was made in this release; the miss stands on the pending
 list (sram_lead_window). Four hold buffers sit on 6 SRAM input pins (release 1.2: 11 on 8).
+Record 023 finds the cause in the chain's structure, not its tap on the tree, and gives the
+second layout (commit 1bb960c) that replaces this one as release 1.3, with all 40 SRAMs inside
+both windows.
 
 Sign-off of release 1.3
 -----------------------

@@ -67,6 +67,13 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 59    routing trials      scratch   n/a         n/a        n/a        0 to 2      n/a       n/a          022_power_recovery.rst
 60    make ci (CI)        5f29b15   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
 61    make ci (CI)        8e6a3a1   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
+62    SRAM clock trials   scratch   +16.4       0          +10.7      1 track     0         73,090       023_sram_lead.rst
+63    GDS (clean clone)   1bb960c   +43.6       0          +10.7      1 track     0         73,097       023_sram_lead.rst
+64    sign-off of run 63  1bb960c   +45.4       0          +7.5       n/a         0         73,097       023_sram_lead.rst
+65    own checks, run 63  60bb263   n/a         n/a        n/a        n/a         n/a       73,097       023_sram_lead.rst
+66    release of run 63   60bb263   +45.4       0          +7.5       n/a         0         73,097       023_sram_lead.rst
+67    views of run 63     60bb263   n/a         n/a        n/a        n/a         n/a       73,097       023_sram_lead.rst
+68    make ci (FAIL)      60bb263   +43.6       0          +10.7      1 track     0         73,097       023_sram_lead.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 15 to 22 carry the west input register. Run 15 ran on a working tree that was never
@@ -134,4 +141,17 @@ clean clone of 5f29b15 with an empty HOME and a bare environment, which passed i
 beside the release run (run 57), with the same routed database as run 55; run 61 is the same on
 8e6a3a1, which adds ``make stage-defs`` and the records, and passed in 72 minutes, beside the
 release run for its first 43. The overflow of runs 51 to 60 is tracks over the
-adjusted capacity; no gcell edge was short of free tracks.
+adjusted capacity; no gcell edge was short of free tracks. Run 62 is trials 7a, 7b and 7c of
+the SRAM clock chains' start (record 023): 7a and 7c to the tree stage or global route in a
+scratch work folder, 7b through the flow on a clean clone of 8da1b29, whose figures the row
+gives (the flow's, after the routed ECO; its sign-off was stopped). Run 63 is the flow of ``make
+signoff SIGNOFF_ARGS=--record`` on a clean clone of 1bb960c placed beside the locked limits
+(5_route SHA-1 52a5381b, 6_final.def 68873d6b), run 64 the whole sign-off in that target, after
+which the power breakdown passed and the own checks stopped at the chain check on two nets that
+the pending row did not yet name; run 65 ``make own-checks`` in the same clone moved to
+60bb263, which names them; run 66 the release run there; run 67 ``make views`` and ``make views-check`` on a
+second build of 1bb960c in a scratch folder, whose 6_final.def equals run 63's (the same targets
+and ``make hand-off-gds`` in the release clone had not finished when this was written); and run 68 ``make ci`` through ``.ci/run`` on a
+clean clone of 60bb263 with an empty HOME and a bare environment, beside the release run, which
+stopped after 50 minutes at the clock report's failing cases (mended in f3766f4; the later steps were
+started again in that clone, record 023).

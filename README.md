@@ -11,37 +11,44 @@ everything seen at the ports and registers is in the interface specification
 ([doc/interface.rst](doc/interface.rst)). Chip integration takes the block from its views
 and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
-![Finished layout of release 1.3 (run 55)](runs/layout.png)
+![Finished layout of release 1.3 (run 63)](runs/layout.png)
 
 ## Status
 
-**Release 1.3 is commit b1f47f8.** It lays release 1.2's netlist out again in the same
-floorplan, with the same macro places, pins, power grid, outline and die, and recovers power
-and area: the repairs' margins come from release 1.2's own endpoints, the scan chains are
-stitched along the clock gates, surplus hold buffers are taken back on the routed layout, a
-threshold swap moves logic with setup to spare to higher-threshold cells of the same size,
-and the SRAM clock chains go first in the main route on M6 and M7, so that the chain ECO no
-longer runs (plan, Timing margins and Clocking and scan;
-[runs/022_power_recovery.rst](runs/022_power_recovery.rst)). The RTL, the testbench, the
-directed cases and both modes' constraints are those of release 1.2, and the synthesized
-netlist has release 1.2's SHA-1 (c35aaf6c).
+**Release 1.3 is commit 60bb263, whose layout is that of commit 1bb960c.** It lays release 1.2's
+netlist out again in the same floorplan, with the same macro places, pins, power grid, outline
+and die, and recovers power and area: the repairs' margins come from release 1.2's own
+endpoints, the scan chains are stitched along the clock gates, surplus hold buffers are taken
+back on the routed layout, a threshold swap moves logic with setup to spare to
+higher-threshold cells of the same size, the SRAM clock chains go first in the main route on M6
+and M7, so that the chain ECO no longer runs, and the three SRAM clock chains that the other taps
+leave latest start on the root net by the port (plan, Timing margins, Clocking and scan and SRAM
+clock structure; [runs/022_power_recovery.rst](runs/022_power_recovery.rst),
+[runs/023_sram_lead.rst](runs/023_sram_lead.rst)). The RTL, the testbench, the directed cases
+and both modes' constraints are those of release 1.2, and the synthesized netlist has release
+1.2's SHA-1 (c35aaf6c). 60bb263 changes only the pending list against 1bb960c.
 
-On a clean clone of b1f47f8 placed beside the locked limits, with an empty build folder,
-`make signoff SIGNOFF_ARGS=--record` (runs 55 and 56) ended in **SIGNOFF PASS** with
-29 classes passed, lock and frozen among them. The target then stopped at the power breakdown,
-since a clean build writes no DEF of the tree and routed stages that the breakdown reads; in
-the same clone those DEFs were written from the stage databases by the commands that `make
-stage-defs` now runs (934284a, 1c2fc48), and the power breakdown and the project's own checks
-then passed. The release run, `signoff run signoff/constance_qb.toml --release` in the same
-clone (run 57), ended in **SIGNOFF PASS** with 30 classes passed, the record class
-among them. `make views`, `make views-check` and `make hand-off-gds` then passed in that clone
-(run 58): the hand-off GDS and the finished layout's GDS are both SHA-1 45fa0e3c, the GDS that
-run 57 read.
+On a clean clone of 1bb960c placed beside the locked limits, with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record` (runs 63 and 64) ended in **SIGNOFF PASS** with 29 classes
+passed, lock and frozen among them, and the power breakdown passed. The project's own checks then
+stopped at the chain check, as they must: two chain nets over its bound were not the ones that
+the pending row sram_chain_rule named, which were the first layout's. 60bb263 names them, and in
+the same clone, moved to 60bb263, `make own-checks` passed (run 65) and the release run,
+`signoff run signoff/constance_qb.toml --release`, ended in **SIGNOFF PASS** with 30 classes
+passed, the record class among them (run 66). `make views` and `make views-check` passed on a
+second build of 1bb960c in a scratch folder at 4 threads, whose finished DEF equals run 63's
+(run 67); in the release clone `make views`, `make views-check` and `make hand-off-gds` were
+started after the release run and had not finished when this was written. `make signoff` was
+not run again on a clean clone of 60bb263.
+
+Release 1.3's first layout, commit b1f47f8 (runs 55 to 58, record 022), also signed off, but
+the two SRAMs of bank 1 row s3 led the registers by 34.3 and 34.5 ps at FF, below the plan's
+window of 45 ps. On the release layout all 40 lead inside both windows (FF 50.9 to 79.2 ps).
 
 Against release 1.2 (run 43), on the sign-off's own figures at SS on the workload: the
-cells' power fell from 26.640 to 24.296 mW (8.8% lower), the hold buffers from 4,257 to
-1,641, the cell area from 15,525.8 to 15,234.4 um2, and setup rose from +25.1 to
-+46.1 ps; hold at FF is +5.6 ps (release 1.2: +13.8). The cells' power missed its
+cells' power fell from 26.640 to 24.356 mW (8.6% lower), the hold buffers from 4,257 to
+1,476, the cell area from 15,525.8 to 15,229.2 um2, and setup rose from +25.1 to
++45.4 ps; hold at FF is +7.5 ps (release 1.2: +13.8). The cells' power missed its
 target of 10% (pending, cell_power_target).
 
 Release 1.2's [frozen] table, which compared its layout with release 1.1's base layers, is
@@ -63,14 +70,12 @@ for a reason from a report or a review (plan, Changes after the freeze).
 
 Open items. Which kind each is:
 
-- **Targets not met, on the pending list:** the cells' power is 8.8% below release 1.2's,
-  where 10% was the target (cell_power_target; four layouts tried, runs/022). Two SRAMs, bank 1
-  row s3, lead by 34.3 and 34.5 ps at FF, below the plan's window of 45 ps, where release 1.2
-  had all 40 inside; their input hold is still +38.9 ps, and no attempt was made in this
-  release (sram_lead_window). Global routing ends 2 tracks over the adjusted capacity on two M3
-  edges, with free tracks on both and no router marker, which holding the chains to M6 and M7
-  costs (grt_overflow, three attempts). Three of the 98 SRAM clock chain nets keep 3.9 to 4.8
-  um of wire off the rule, over the chain check's bound (sram_chain_rule).
+- **Targets not met, on the pending list:** the cells' power is 8.6% below release 1.2's,
+  where 10% was the target (cell_power_target; five layouts tried, runs/022 and runs/023).
+  Global routing ends 1 track over the adjusted capacity on one M5 edge, with free tracks and
+  no router marker, where release 1.2 had 0 (grt_overflow; three attempts on the first layout).
+  Two of the 102 SRAM clock chain nets keep 4.3 and 17.3 um of wire off the rule, over the
+  chain check's bound (sram_chain_rule).
 - **Limits of the kit:** the SRAMs have typical-only views, so every slack, lead, power and
   drop figure is an estimate; the kit has no LVS deck and no antenna rules.
 - **Limits of the sign-off tool:** the DRC deck runs on a sample of 238 of the die's 1,189
@@ -79,45 +84,46 @@ Open items. Which kind each is:
 - **Within the specification's bar:** one mutant survives, a wheel macro clocked on the other
   edge, which no port can see (runs/004).
 - **Not in scope, said plainly:** capture through the SRAMs is not tested (plan, Clocking and
-  scan), and no flat timing of the block inside a chip was run. The worst slew at SS is 319.2
-  ps against the limit of 320. The 948 hold buffers left on paths from the input ports come
-  from the repairs' ideal input drivers, which this release does not change.
+  scan), and no flat timing of the block inside a chip was run. The 834 hold buffers left on
+  paths from the input ports come from the repairs' ideal input drivers, which this release
+  does not change. `make signoff` ran on a clean clone of 1bb960c, not of 60bb263, which
+  changes only the pending list.
 
 ## Targets and results
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Sustained quotes per 1,000 cycles | at least 1,000 | 1,000 | b1f47f8, run 56 (bench workload) |
-| Query to response, worst bank | at most 7 cycles | 7 in all four banks, on the RTL and on the synthesized and final netlists | b1f47f8, run 56 (bench and gate simulation, latency test) |
-| Quote to top-of-book, worst tier | at most 9 cycles | 9 | b1f47f8, run 56 (bench latency) |
-| Cells (synthesized) | planned 75,894 (the statement of work's estimate was 85,000), at most 170,000 | 75,894 at ENTRIES 8, 40 macros; netlist SHA-1 c35aaf6c, release 1.2's | b1f47f8, run 56 |
-| Cells' power, workload, SS (sign-off total less macros) | at least 10% below release 1.2's 26.640 mW, so at most 23.976 mW | 24.296 mW, 8.8% lower (estimate; not met, pending cell_power_target) | b1f47f8, run 56 (power breakdown) |
-| Hold buffers in the finished layout | at most half of release 1.2's 4,257 | 1,641 | b1f47f8, run 56 (power breakdown) |
-| Cell area (cell_area_um2) | below release 1.2's 15,525.8 um2 | 15,234.4 um2 | b1f47f8, run 56 |
-| Utilization after the scan swap | 62% | 62.23% | b1f47f8, run 56 (own check) |
-| Outline | 1.4:1, frozen die | die 403.812 x 289.440 um, core 399.492 x 285.120 um | b1f47f8, run 56 |
-| Die area | at most 116,880 um2 | 116,879 um2 | b1f47f8, run 56 |
-| Interface (ports, pins, pin order, outline) | release 1.2's | 0 changes (frozen class, from release 1.2's finished DEF) | b1f47f8, run 56 |
-| SLVT share | at most 28% of cells | 3.49% (release 1.2: 12.10%) | b1f47f8, run 56 (own check) |
-| Coverage (lines, branches) | 90% | 100%, 100% | b1f47f8, run 56 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | b1f47f8, run 56 |
-| Global-route overflow before detailed routing | none | 2 tracks over the adjusted capacity on 2 M3 edges, 0 edges short of free tracks (not met, pending grt_overflow); release 1.2: 0 | b1f47f8, run 55 |
-| Router DRC markers | none | 0 | b1f47f8, run 56 (routing) |
-| Keep-out, M1 to M4 shapes and instances inside | none | 0 | b1f47f8, run 56 (own check) |
-| Setup slack after routing, func, SS | at least +35 ps (release 1.3) | +46.1 ps (sign-off, estimate; release 1.2: +25.1); +43.9 ps (flow, estimate) | b1f47f8, run 56 |
-| Hold slack after routing, FF | at least 0 | +5.6 ps (sign-off, estimate), at bank 1 row s1 d0's ce_in; +10.5 ps (flow, estimate); release 1.2: +13.8 | b1f47f8, run 56 |
-| Slew at SS, every pin | at most 320 ps | worst 319.2 ps | b1f47f8, run 56 |
-| Clock skew at the port registers | at most 42.7 ps | 23.2 ps (FF), 28.6 ps (SS) | b1f47f8, run 56 |
-| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 34.3 to 81.7 ps, 2 below the window (not met, pending sram_lead_window); SS 56.2 to 122.6 ps, all inside (flow's extraction, estimate) | b1f47f8, run 56 (clock report) |
-| SRAM chain wire off the wide rule | at most 1.0 um a pin (plan) | 3 of 98 nets over, worst 4.81 um against 2.00 um (not met, pending sram_chain_rule); release 1.2: 4 of 103 over | b1f47f8, run 56 (own check) |
-| Static IR drop at SS, M9 straps fed along their length | at most 3% per rail, 18.9 mV at 0.63 V | VDD 1.80% (11.3 mV), VSS 1.54% (9.7 mV) (estimate) | b1f47f8, run 56 |
-| Power, workload, SS | | 223.5 mW, 199.2 of it in the macros (estimate; release 1.2: 225.9) | b1f47f8, run 56 |
-| Hold buffers on SRAM inputs / SRAM clock buffers | | 4 on 6 pins / 98 (release 1.2: 11 on 8 pins / 103) | b1f47f8, run 56 (clock report) |
-| Scan shift at 250 MHz | passes | 16 chains of 1,267 to 1,298 flops, 20,578 flops, pass | b1f47f8, run 56 (own check) |
-| Hand-off GDS is the signed-off GDS | same bytes | same bytes: SHA-1 45fa0e3c in build/views and the finished layout's results, equal to the GDS the release run read | b1f47f8, run 58 (`make hand-off-gds`) |
-| DRC, LVS, equivalence, gate simulation | pass | pass | b1f47f8, run 56 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included) | b1f47f8, run 56 |
-| Release run | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 passed (lock, frozen and record included), figures equal to run 56's | b1f47f8, run 57 |
+| Sustained quotes per 1,000 cycles | at least 1,000 | 1,000 | 1bb960c, run 64 (bench workload) |
+| Query to response, worst bank | at most 7 cycles | 7 in all four banks, on the RTL and on the synthesized and final netlists | 1bb960c, run 64 (bench and gate simulation, latency test) |
+| Quote to top-of-book, worst tier | at most 9 cycles | 9 | 1bb960c, run 64 (bench latency) |
+| Cells (synthesized) | planned 75,894 (the statement of work's estimate was 85,000), at most 170,000 | 75,894 at ENTRIES 8, 40 macros; netlist SHA-1 c35aaf6c, release 1.2's | 1bb960c, run 64 |
+| Cells' power, workload, SS (sign-off total less macros) | at least 10% below release 1.2's 26.640 mW, so at most 23.976 mW | 24.356 mW, 8.6% lower (estimate; not met, pending cell_power_target); first layout 24.296 mW | 1bb960c, run 64 (power breakdown) |
+| Hold buffers in the finished layout | at most half of release 1.2's 4,257 | 1,476 | 1bb960c, run 64 (power breakdown) |
+| Cell area (cell_area_um2) | below release 1.2's 15,525.8 um2 | 15,229.2 um2 | 1bb960c, run 64 |
+| Utilization after the scan swap | 62% | 62.23% | 60bb263, run 65 (own check) |
+| Outline | 1.4:1, frozen die | die 403.812 x 289.440 um, core 399.492 x 285.120 um | 1bb960c, run 64 |
+| Die area | at most 116,880 um2 | 116,879 um2 | 1bb960c, run 64 |
+| Interface (ports, pins, pin order, outline) | release 1.2's | 0 changes (frozen class, from release 1.2's finished DEF) | 1bb960c, run 64 |
+| SLVT share | at most 28% of cells | 3.43% (release 1.2: 12.10%) | 60bb263, run 65 (own check) |
+| Coverage (lines, branches) | 90% | 100%, 100% | 1bb960c, run 64 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 1bb960c, run 64 |
+| Global-route overflow before detailed routing | none | 1 track over the adjusted capacity on 1 M5 edge, 0 edges short of free tracks (not met, pending grt_overflow); release 1.2: 0 | 1bb960c, run 63 |
+| Router DRC markers | none | 0 | 1bb960c, run 64 (routing) |
+| Keep-out, M1 to M4 shapes and instances inside | none | 0 | 60bb263, run 65 (own check) |
+| Setup slack after routing, func, SS | at least +35 ps (release 1.3) | +45.4 ps (sign-off, estimate; release 1.2: +25.1); +43.6 ps (flow, estimate) | 1bb960c, run 64 |
+| Hold slack after routing, FF | at least 0 | +7.5 ps (sign-off, estimate), at bank 1 row s1 d0's ce_in; +10.7 ps (flow, estimate); release 1.2: +13.8 | 1bb960c, run 64 |
+| Slew at SS, every pin | at most 320 ps | worst 278.2 ps | 1bb960c, run 64 |
+| Clock skew at the port registers | at most 42.7 ps | 20.2 ps (FF), 26.1 ps (SS) | 1bb960c, run 64 |
+| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 50.9 to 79.2 ps, SS 74.1 to 120.6 ps, all inside (flow's extraction, estimate); first layout: FF 34.3 to 81.7 ps, 2 below | 60bb263, run 65 (clock report) |
+| SRAM chain wire off the wide rule | at most 1.0 um a pin (plan) | 2 of 102 nets over, worst 17.31 um against 3.00 um (not met, pending sram_chain_rule); release 1.2: 4 of 103 over | 60bb263, run 65 (own check) |
+| Static IR drop at SS, M9 straps fed along their length | at most 3% per rail, 18.9 mV at 0.63 V | VDD 1.82% (11.5 mV), VSS 1.57% (9.9 mV) (estimate) | 1bb960c, run 64 |
+| Power, workload, SS | | 223.6 mW, 199.2 of it in the macros (estimate; release 1.2: 225.9) | 1bb960c, run 64 |
+| Hold buffers on SRAM inputs / SRAM clock buffers | | 0 / 102 (release 1.2: 11 on 8 pins / 103) | 60bb263, run 65 (clock report) |
+| Scan shift at 250 MHz | passes | 16 chains of 1,267 to 1,298 flops, 20,578 flops, pass | 60bb263, run 65 (own check) |
+| Hand-off GDS is the signed-off GDS | same bytes | not shown for this layout: `make hand-off-gds` in the release clone had not finished (the finished layout's GDS is SHA-1 7b4629a4) | 60bb263, run 67 |
+| DRC, LVS, equivalence, gate simulation | pass | pass | 1bb960c, run 64 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included) | 1bb960c, run 64 |
+| Release run | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 passed (lock, frozen and record included), figures equal to run 64's | 60bb263, run 66 |
 
 Runs and their records are in [runs/](runs/runs.rst).
 
@@ -129,7 +135,12 @@ scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and Python 
 
 The test command, which CI runs through `.ci/run` (72 minutes with an empty HOME on a clean
 clone of 8e6a3a1, run 61, and 85 on 5f29b15, run 60, both while the release run shared the
-machine; 28 minutes alone on release 1.2's commit 927b195, run 45), is
+machine; 28 minutes alone on release 1.2's commit 927b195, run 45), is below. On a clean clone
+of 60bb263 (run 68) it stopped after 50 minutes at the clock report's failing cases, whose copy
+with an open hold buffer needed a hold buffer on an SRAM input that release 1.3's layout no longer
+has; f3766f4 mends the case, which then failed the report for its own reason in the release
+clone; the steps of `make ci` from there on were started in the CI clone and had not finished
+when this was written, and `make ci` as a whole was not run again on f3766f4 or later. The command is
 
     make ci
 
