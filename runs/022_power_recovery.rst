@@ -240,7 +240,9 @@ global route from the release's tree database, at 8 threads in a scratch work fo
 The hold on the chains' layers is thus what costs the two tracks, and the two attempts that keep
 it leave them. Trial 6a went on through detailed routing and the routed ECO, which left two
 markers, and the chain check then fails as it did on release 1.1. The release keeps the chains
-held; the two tracks stand on the pending list (grt_overflow).
+held; the two tracks stand on the pending list (grt_overflow). These are the first full route's
+figures; record 023 reads, on the release layout, the route that detailed routing starts from,
+which has none, and the row goes.
 
 The SRAM clock leads
 --------------------
