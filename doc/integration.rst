@@ -16,6 +16,9 @@ Every figure in this section and the next is from run 30, the layout of commit 9
 outline, ports, pins and pin order have not changed since: release 1.3's sign-off (run 64)
 found 0 changes in each against release 1.2's finished layout, and ``make pin-table`` on
 release 1.3's finished DEF (run 63) writes the same pins as doc/pins.rst holds from run 30.
+Release 1.3's figures below name runs 63 to 67, on clones of commits 1bb960c and 60bb263. Runs
+69 to 73, the release pipeline again on a clean clone of the release commit 68757f4, built the
+same routed and finished databases and gave the same sign-off figures, clock report and views.
 
 Outline
 ~~~~~~~

@@ -83,7 +83,7 @@ SIGNOFF_ARGS=--record`` (runs 63 and 64). The synthesized netlist has SHA-1 c35a
 1.2's. The flow at 8 threads (run 63, 23 minutes) gave 5_route SHA-1 52a5381b and 6_final.def
 68873d6b; a second build of the same commit at 4 threads in a scratch folder gave the same
 6_final.def. Flow figures: setup +43.6 ps and hold +10.7 ps after the routed ECO, 0 router
-markers, global route 1 track over on one M5 edge (0 edges short of free tracks), 718 hold
+markers, global route 1 track over on one M3 edge (0 edges short of free tracks), 718 hold
 buffers taken back.
 
 SRAM clock leads on the flow's extraction (clock report of the own checks, estimates):
@@ -189,3 +189,56 @@ layout has none; in the release clone the mended case failed the report for its 
 (FLW-0968, the open input of hold999999). In the CI clone, with that file, the steps of ``make
 ci`` from the clock report's failing cases on were started under the same bare environment and
 had not finished when this record was written; ``make ci`` as a whole was not run again.
+
+Release 1.3 on a clean clone of 68757f4 (runs 69 to 73)
+--------------------------------------------------------
+
+The build folders of runs 63 to 68 were lost when the machine was shut down, and ``make
+signoff`` had not run whole on a clean clone of 60bb263 or later. Commit 68757f4 (60bb263's
+pending list, f3766f4's mended clock-report case, records) was cloned beside the locked limits
+with an empty build folder, and its pipeline was run again from the start:
+
+* Run 69, the flow inside ``make signoff SIGNOFF_ARGS=--record`` at 8 threads (37 minutes,
+  sharing the machine with run 71): synthesized netlist SHA-1 c35aaf6c (release 1.2's), 5_route
+  SHA-1 52a5381b and 6_final.def SHA-1 68873d6b, both equal to run 63's, so the layout is run
+  63's. The merged GDS is SHA-1 7a8cc46f, which differs from run 63's 7b4629a4 only as the
+  merge's date stamps make every merge differ (record 021).
+* Run 70, the sign-off of that build (107 minutes), then the latency figures, the power
+  breakdown and the own checks, all in the same target, which ended with status 0::
+
+      SIGNOFF PASS constance_qb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  Every figure equals run 64's: runs/signoff.csv as the run wrote it is byte for byte the
+  committed copy. The power breakdown gives the table above (24.356 mW, 1,476 hold buffers),
+  and the own checks the figures of run 65: scan shift of the final netlist (16 chains of
+  1,267 to 1,298 flops), SLVT 3.43%, the clock report (SRAM leads FF 50.9 to 79.2 ps, SS 74.1
+  to 120.6 ps, 0 outside; 102 SRAM clock buffers; 0 hold buffers on SRAM inputs), the chain
+  check OPEN with the two nets of sram_chain_rule and its failing cases, the keep-out check.
+* Run 71, ``make ci`` through ``.ci/run`` on a second clean clone of 68757f4, with an empty HOME
+  and a bare environment (``env -i`` with PATH and HOME only): passed in 82 minutes, sharing the
+  machine with runs 69 and 70. It ran the clock report's failing cases (all four fail the
+  report, as they must), the final equivalence proof, the views with their load check and its
+  failing case, and the layout picture.
+* Run 72, ``signoff run signoff/constance_qb.toml --release -j 8`` in the clone of runs 69 and
+  70: started after run 70, not ended when this was written.
+* Run 73, ``make views`` and ``make views-check`` in the same clone, beside run 72: passed.
+  The views give setup +43.16 ps and hold +20.46 ps at SS, +185.44 and +10.72 ps at FF, the
+  reference registers and port delays of the integration notes' tables, and the hand-off
+  constraints give the block's worst port slacks in each mode at each corner. After run 72,
+  ``make hand-off-gds`` and ``make hand-off-gds-broken`` wait for run 72.
+
+Global route, read again on run 69's log. The first full route ends with 1 edge one track over
+the adjusted capacity on M3 (vertical, beside the pin edge of ``u_bank0.u_wheel_h0`` at x 70.1,
+y 158.5 um; congestion total 0 / 1 / 1), not on M5 as this record and the pending row said
+before; the first layout's two edges were at the same wheel pin edges. The incremental update
+after the global-route repair_design leaves 1 edge one track over (horizontal, at x 99.2, y
+93.5 um). The update after repair_timing, whose guides detailed routing reads, prints no
+overflow line and stores no congestion marker (the router says that the one marker in its
+report is from an earlier route). Record 012 set the project's reading: the overflow before
+detailed routing is the one left after the flow's repair and incremental routes, and judged
+its trials so (R6: 2 tracks on its first route, 0 on its last). Read the same way, release
+1.3's layout starts detailed routing with 0 tracks over, and the target is met; the pending row
+grt_overflow, which took the first route's figure, goes (a commit after 68757f4, which changes
+no input of the flow or of the sign-off). The first layout's final route was not read again,
+since its log went with the build folder, so its figure in record 022 (2 tracks) stays that of
+its first route.

@@ -56,24 +56,29 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 48    trial 2             scratch   +31.6       0          +3.2       not kept    n/a       not kept     022_power_recovery.rst
 49    trials 3 and 4      scratch   +17.7       0          +5.6       not kept    n/a       not kept     022_power_recovery.rst
 50    trial 5             scratch   +46.1       0          +5.6       not kept    n/a       not kept     022_power_recovery.rst
-51    sign-off (FAIL)     1254689   n/a         n/a        n/a        2 tracks    n/a       73,102       022_power_recovery.rst
-52    GDS (clean clone)   26d4575   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
+51    sign-off (FAIL)     1254689   n/a         n/a        n/a        2 (1st)     n/a       73,102       022_power_recovery.rst
+52    GDS (clean clone)   26d4575   +43.9       0          +10.5      2 (1st)     0         73,102       022_power_recovery.rst
 53    sign-off, cut off   26d4575   n/a         n/a        n/a        n/a         n/a       73,102       022_power_recovery.rst
 54    views (FAIL)        26d4575   n/a         n/a        n/a        n/a         n/a       73,102       022_power_recovery.rst
-55    GDS (clean clone)   b1f47f8   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
+55    GDS (clean clone)   b1f47f8   +43.9       0          +10.5      2 (1st)     0         73,102       022_power_recovery.rst
 56    sign-off of run 55  b1f47f8   +46.1       0          +5.6       n/a         0         73,102       022_power_recovery.rst
 57    release of run 55   b1f47f8   +46.1       0          +5.6       n/a         0         73,102       022_power_recovery.rst
 58    views of run 55     b1f47f8   n/a         n/a        n/a        n/a         n/a       73,102       022_power_recovery.rst
-59    routing trials      scratch   n/a         n/a        n/a        0 to 2      n/a       n/a          022_power_recovery.rst
-60    make ci (CI)        5f29b15   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
-61    make ci (CI)        8e6a3a1   +43.9       0          +10.5      2 tracks    0         73,102       022_power_recovery.rst
-62    SRAM clock trials   scratch   +16.4       0          +10.7      1 track     0         73,090       023_sram_lead.rst
-63    GDS (clean clone)   1bb960c   +43.6       0          +10.7      1 track     0         73,097       023_sram_lead.rst
+59    routing trials      scratch   n/a         n/a        n/a        0-2 (1st)   n/a       n/a          022_power_recovery.rst
+60    make ci (CI)        5f29b15   +43.9       0          +10.5      2 (1st)     0         73,102       022_power_recovery.rst
+61    make ci (CI)        8e6a3a1   +43.9       0          +10.5      2 (1st)     0         73,102       022_power_recovery.rst
+62    SRAM clock trials   scratch   +16.4       0          +10.7      1 (1st)     0         73,090       023_sram_lead.rst
+63    GDS (clean clone)   1bb960c   +43.6       0          +10.7      0           0         73,097       023_sram_lead.rst
 64    sign-off of run 63  1bb960c   +45.4       0          +7.5       n/a         0         73,097       023_sram_lead.rst
 65    own checks, run 63  60bb263   n/a         n/a        n/a        n/a         n/a       73,097       023_sram_lead.rst
 66    release of run 63   60bb263   +45.4       0          +7.5       n/a         0         73,097       023_sram_lead.rst
 67    views of run 63     60bb263   n/a         n/a        n/a        n/a         n/a       73,097       023_sram_lead.rst
-68    make ci (FAIL)      60bb263   +43.6       0          +10.7      1 track     0         73,097       023_sram_lead.rst
+68    make ci (FAIL)      60bb263   +43.6       0          +10.7      0           0         73,097       023_sram_lead.rst
+69    GDS (clean clone)   68757f4   +43.6       0          +10.7      0           0         73,097       023_sram_lead.rst
+70    sign-off of run 69  68757f4   +45.4       0          +7.5       n/a         0         73,097       023_sram_lead.rst
+71    make ci (CI)        68757f4   +43.6       0          +10.7      0           0         73,097       023_sram_lead.rst
+72    release of run 69   68757f4   +45.4       0          +7.5       n/a         0         73,097       023_sram_lead.rst
+73    views of run 69     68757f4   n/a         n/a        n/a        n/a         n/a       73,097       023_sram_lead.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 15 to 22 carry the west input register. Run 15 ran on a working tree that was never
@@ -155,3 +160,13 @@ and ``make hand-off-gds`` in the release clone had not finished when this was wr
 clean clone of 60bb263 with an empty HOME and a bare environment, beside the release run, which
 stopped after 50 minutes at the clock report's failing cases (mended in f3766f4; the later steps were
 started again in that clone, record 023).
+Runs 69 to 73 are
+release 1.3's pipeline again on clean clones of 68757f4, after the machine stop lost runs 63
+to 68's build folders: run 69 the flow of ``make signoff SIGNOFF_ARGS=--record`` beside the
+locked limits (routed and finished databases equal to run 63's), run 70 the sign-off, power
+breakdown and own checks in that target, run 71 ``make ci`` through ``.ci/run`` on a second
+clone with an empty HOME and a bare environment (the same finished DEF), run 72 the release
+run in the first clone, and run 73 its views, load check and hand-off GDS comparison. The
+overflow of runs 51 to 62 is the first route's (1st), as records 022 and 023 took it; runs
+63, 68, 69 and 71 read 0 on the route that detailed routing starts from (read on run 69's
+log, whose databases equal theirs; record 023).

@@ -11,11 +11,11 @@ everything seen at the ports and registers is in the interface specification
 ([doc/interface.rst](doc/interface.rst)). Chip integration takes the block from its views
 and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
-![Finished layout of release 1.3 (run 63)](runs/layout.png)
+![Finished layout of release 1.3 (run 63; run 69 gave the same DEF)](runs/layout.png)
 
 ## Status
 
-**Release 1.3 is commit 60bb263, whose layout is that of commit 1bb960c.** It lays release 1.2's
+**Release 1.3 is commit 68757f4, whose layout is that of commit 1bb960c.** It lays release 1.2's
 netlist out again in the same floorplan, with the same macro places, pins, power grid, outline
 and die, and recovers power and area: the repairs' margins come from release 1.2's own
 endpoints, the scan chains are stitched along the clock gates, surplus hold buffers are taken
@@ -26,20 +26,23 @@ leave latest start on the root net by the port (plan, Timing margins, Clocking a
 clock structure; [runs/022_power_recovery.rst](runs/022_power_recovery.rst),
 [runs/023_sram_lead.rst](runs/023_sram_lead.rst)). The RTL, the testbench, the directed cases
 and both modes' constraints are those of release 1.2, and the synthesized netlist has release
-1.2's SHA-1 (c35aaf6c). 60bb263 changes only the pending list against 1bb960c.
+1.2's SHA-1 (c35aaf6c). 68757f4 changes, against 1bb960c, only the pending list (60bb263), the
+clock report's failing case (f3766f4), and records.
 
-On a clean clone of 1bb960c placed beside the locked limits, with an empty build folder,
-`make signoff SIGNOFF_ARGS=--record` (runs 63 and 64) ended in **SIGNOFF PASS** with 29 classes
-passed, lock and frozen among them, and the power breakdown passed. The project's own checks then
-stopped at the chain check, as they must: two chain nets over its bound were not the ones that
-the pending row sram_chain_rule named, which were the first layout's. 60bb263 names them, and in
-the same clone, moved to 60bb263, `make own-checks` passed (run 65) and the release run,
-`signoff run signoff/constance_qb.toml --release`, ended in **SIGNOFF PASS** with 30 classes
-passed, the record class among them (run 66). `make views` and `make views-check` passed on a
-second build of 1bb960c in a scratch folder at 4 threads, whose finished DEF equals run 63's
-(run 67); in the release clone `make views`, `make views-check` and `make hand-off-gds` were
-started after the release run and had not finished when this was written. `make signoff` was
-not run again on a clean clone of 60bb263.
+On a clean clone of 68757f4 placed beside the locked limits, with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record` (runs 69 and 70) ended in **SIGNOFF PASS** with 29 classes
+passed, lock and frozen among them, and the latency figures, the power breakdown and the
+project's own checks that the target runs after it passed. The flow gave the routed and finished
+databases of run 63 byte for byte (5_route SHA-1 52a5381b, 6_final.def 68873d6b), and the
+sign-off wrote runs/signoff.csv equal to the committed copy. In the same clone the release run,
+`signoff run signoff/constance_qb.toml --release`, was started after it (run 72) and had not
+ended when this was written, and `make views` and `make views-check` passed (run 73); `make
+hand-off-gds` waits for the release run. `make ci` through `.ci/run` passed on
+a second clean clone of 68757f4 with an empty HOME (run 71). Runs 63 to 67 (record 023), on
+clones of 1bb960c and 60bb263, had given the same figures; their build folders were lost when
+the machine was shut down. The commits after 68757f4 change records, docs and the pending list
+(the row grt_overflow goes, since the global route that detailed routing starts from has no
+overflow, record 023); no input of the flow or of the sign-off.
 
 Release 1.3's first layout, commit b1f47f8 (runs 55 to 58, record 022), also signed off, but
 the two SRAMs of bank 1 row s3 led the registers by 34.3 and 34.5 ps at FF, below the plan's
@@ -72,58 +75,57 @@ Open items. Which kind each is:
 
 - **Targets not met, on the pending list:** the cells' power is 8.6% below release 1.2's,
   where 10% was the target (cell_power_target; five layouts tried, runs/022 and runs/023).
-  Global routing ends 1 track over the adjusted capacity on one M5 edge, with free tracks and
-  no router marker, where release 1.2 had 0 (grt_overflow; three attempts on the first layout).
   Two of the 102 SRAM clock chain nets keep 4.3 and 17.3 um of wire off the rule, over the
   chain check's bound (sram_chain_rule).
 - **Limits of the kit:** the SRAMs have typical-only views, so every slack, lead, power and
   drop figure is an estimate; the kit has no LVS deck and no antenna rules.
 - **Limits of the sign-off tool:** the DRC deck runs on a sample of 238 of the die's 1,189
-  windows, and 141,049 markers in 16 stock rules are not judged; equivalence is proved with
+  windows, and 141,905 markers in 16 stock rules are not judged; equivalence is proved with
   scan_en at 0 only.
 - **Within the specification's bar:** one mutant survives, a wheel macro clocked on the other
   edge, which no port can see (runs/004).
 - **Not in scope, said plainly:** capture through the SRAMs is not tested (plan, Clocking and
   scan), and no flat timing of the block inside a chip was run. The 834 hold buffers left on
   paths from the input ports come from the repairs' ideal input drivers, which this release
-  does not change. `make signoff` ran on a clean clone of 1bb960c, not of 60bb263, which
-  changes only the pending list.
+  does not change. The pending list of the release commit 68757f4 still holds the row
+  grt_overflow, which took the first full global route's figure and named its layer wrongly
+  (M5 for M3); the commit after it removes the row (record 023).
 
 ## Targets and results
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Sustained quotes per 1,000 cycles | at least 1,000 | 1,000 | 1bb960c, run 64 (bench workload) |
-| Query to response, worst bank | at most 7 cycles | 7 in all four banks, on the RTL and on the synthesized and final netlists | 1bb960c, run 64 (bench and gate simulation, latency test) |
-| Quote to top-of-book, worst tier | at most 9 cycles | 9 | 1bb960c, run 64 (bench latency) |
-| Cells (synthesized) | planned 75,894 (the statement of work's estimate was 85,000), at most 170,000 | 75,894 at ENTRIES 8, 40 macros; netlist SHA-1 c35aaf6c, release 1.2's | 1bb960c, run 64 |
-| Cells' power, workload, SS (sign-off total less macros) | at least 10% below release 1.2's 26.640 mW, so at most 23.976 mW | 24.356 mW, 8.6% lower (estimate; not met, pending cell_power_target); first layout 24.296 mW | 1bb960c, run 64 (power breakdown) |
-| Hold buffers in the finished layout | at most half of release 1.2's 4,257 | 1,476 | 1bb960c, run 64 (power breakdown) |
-| Cell area (cell_area_um2) | below release 1.2's 15,525.8 um2 | 15,229.2 um2 | 1bb960c, run 64 |
-| Utilization after the scan swap | 62% | 62.23% | 60bb263, run 65 (own check) |
-| Outline | 1.4:1, frozen die | die 403.812 x 289.440 um, core 399.492 x 285.120 um | 1bb960c, run 64 |
-| Die area | at most 116,880 um2 | 116,879 um2 | 1bb960c, run 64 |
-| Interface (ports, pins, pin order, outline) | release 1.2's | 0 changes (frozen class, from release 1.2's finished DEF) | 1bb960c, run 64 |
-| SLVT share | at most 28% of cells | 3.43% (release 1.2: 12.10%) | 60bb263, run 65 (own check) |
-| Coverage (lines, branches) | 90% | 100%, 100% | 1bb960c, run 64 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 1bb960c, run 64 |
-| Global-route overflow before detailed routing | none | 1 track over the adjusted capacity on 1 M5 edge, 0 edges short of free tracks (not met, pending grt_overflow); release 1.2: 0 | 1bb960c, run 63 |
-| Router DRC markers | none | 0 | 1bb960c, run 64 (routing) |
-| Keep-out, M1 to M4 shapes and instances inside | none | 0 | 60bb263, run 65 (own check) |
-| Setup slack after routing, func, SS | at least +35 ps (release 1.3) | +45.4 ps (sign-off, estimate; release 1.2: +25.1); +43.6 ps (flow, estimate) | 1bb960c, run 64 |
-| Hold slack after routing, FF | at least 0 | +7.5 ps (sign-off, estimate), at bank 1 row s1 d0's ce_in; +10.7 ps (flow, estimate); release 1.2: +13.8 | 1bb960c, run 64 |
-| Slew at SS, every pin | at most 320 ps | worst 278.2 ps | 1bb960c, run 64 |
-| Clock skew at the port registers | at most 42.7 ps | 20.2 ps (FF), 26.1 ps (SS) | 1bb960c, run 64 |
-| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 50.9 to 79.2 ps, SS 74.1 to 120.6 ps, all inside (flow's extraction, estimate); first layout: FF 34.3 to 81.7 ps, 2 below | 60bb263, run 65 (clock report) |
-| SRAM chain wire off the wide rule | at most 1.0 um a pin (plan) | 2 of 102 nets over, worst 17.31 um against 3.00 um (not met, pending sram_chain_rule); release 1.2: 4 of 103 over | 60bb263, run 65 (own check) |
-| Static IR drop at SS, M9 straps fed along their length | at most 3% per rail, 18.9 mV at 0.63 V | VDD 1.82% (11.5 mV), VSS 1.57% (9.9 mV) (estimate) | 1bb960c, run 64 |
-| Power, workload, SS | | 223.6 mW, 199.2 of it in the macros (estimate; release 1.2: 225.9) | 1bb960c, run 64 |
-| Hold buffers on SRAM inputs / SRAM clock buffers | | 0 / 102 (release 1.2: 11 on 8 pins / 103) | 60bb263, run 65 (clock report) |
-| Scan shift at 250 MHz | passes | 16 chains of 1,267 to 1,298 flops, 20,578 flops, pass | 60bb263, run 65 (own check) |
-| Hand-off GDS is the signed-off GDS | same bytes | not shown for this layout: `make hand-off-gds` in the release clone had not finished (the finished layout's GDS is SHA-1 7b4629a4) | 60bb263, run 67 |
-| DRC, LVS, equivalence, gate simulation | pass | pass | 1bb960c, run 64 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included) | 1bb960c, run 64 |
-| Release run | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 passed (lock, frozen and record included), figures equal to run 64's | 60bb263, run 66 |
+| Sustained quotes per 1,000 cycles | at least 1,000 | 1,000 | 68757f4, run 70 (bench workload) |
+| Query to response, worst bank | at most 7 cycles | 7 in all four banks, on the RTL and on the synthesized and final netlists | 68757f4, run 70 (bench and gate simulation, latency test) |
+| Quote to top-of-book, worst tier | at most 9 cycles | 9 | 68757f4, run 70 (bench latency) |
+| Cells (synthesized) | planned 75,894 (the statement of work's estimate was 85,000), at most 170,000 | 75,894 at ENTRIES 8, 40 macros; netlist SHA-1 c35aaf6c, release 1.2's | 68757f4, run 70 |
+| Cells' power, workload, SS (sign-off total less macros) | at least 10% below release 1.2's 26.640 mW, so at most 23.976 mW | 24.356 mW, 8.6% lower (estimate; not met, pending cell_power_target); first layout 24.296 mW | 68757f4, run 70 (power breakdown) |
+| Hold buffers in the finished layout | at most half of release 1.2's 4,257 | 1,476 | 68757f4, run 70 (power breakdown) |
+| Cell area (cell_area_um2) | below release 1.2's 15,525.8 um2 | 15,229.2 um2 | 68757f4, run 70 |
+| Utilization after the scan swap | 62% | 62.23% | 68757f4, run 70 (own check) |
+| Outline | 1.4:1, frozen die | die 403.812 x 289.440 um, core 399.492 x 285.120 um | 68757f4, run 70 |
+| Die area | at most 116,880 um2 | 116,879 um2 | 68757f4, run 70 |
+| Interface (ports, pins, pin order, outline) | release 1.2's | 0 changes (frozen class, from release 1.2's finished DEF) | 68757f4, run 70 |
+| SLVT share | at most 28% of cells | 3.43% (release 1.2: 12.10%) | 68757f4, run 70 (own check) |
+| Coverage (lines, branches) | 90% | 100%, 100% | 68757f4, run 70 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 68757f4, run 70 |
+| Global-route overflow before detailed routing | none | 0 on the global route that detailed routing starts from (the update after the global-route repair); the first full route ended 1 track over the adjusted capacity on 1 M3 edge, 0 edges short of free tracks; release 1.2: 0 | 68757f4, run 69 (flow log) |
+| Router DRC markers | none | 0 | 68757f4, run 70 (routing) |
+| Keep-out, M1 to M4 shapes and instances inside | none | 0 | 68757f4, run 70 (own check) |
+| Setup slack after routing, func, SS | at least +35 ps (release 1.3) | +45.4 ps (sign-off, estimate; release 1.2: +25.1); +43.6 ps (flow, estimate) | 68757f4, run 70 |
+| Hold slack after routing, FF | at least 0 | +7.5 ps (sign-off, estimate), at bank 1 row s1 d0's ce_in; +10.7 ps (flow, estimate); release 1.2: +13.8 | 68757f4, run 70 |
+| Slew at SS, every pin | at most 320 ps | worst 278.2 ps | 68757f4, run 70 |
+| Clock skew at the port registers | at most 42.7 ps | 20.2 ps (FF), 26.1 ps (SS) | 68757f4, run 70 |
+| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 50.9 to 79.2 ps, SS 74.1 to 120.6 ps, all inside (flow's extraction, estimate); first layout: FF 34.3 to 81.7 ps, 2 below | 68757f4, run 70 (clock report) |
+| SRAM chain wire off the wide rule | at most 1.0 um a pin (plan) | 2 of 102 nets over, worst 17.31 um against 3.00 um (not met, pending sram_chain_rule); release 1.2: 4 of 103 over | 68757f4, run 70 (own check) |
+| Static IR drop at SS, M9 straps fed along their length | at most 3% per rail, 18.9 mV at 0.63 V | VDD 1.82% (11.5 mV), VSS 1.57% (9.9 mV) (estimate) | 68757f4, run 70 |
+| Power, workload, SS | | 223.6 mW, 199.2 of it in the macros (estimate; release 1.2: 225.9) | 68757f4, run 70 |
+| Hold buffers on SRAM inputs / SRAM clock buffers | | 0 / 102 (release 1.2: 11 on 8 pins / 103) | 68757f4, run 70 (clock report) |
+| Scan shift at 250 MHz | passes | 16 chains of 1,267 to 1,298 flops, 20,578 flops, pass | 68757f4, run 70 (own check) |
+| Hand-off GDS is the signed-off GDS | same bytes | not shown yet: `make hand-off-gds` runs after the release run (the finished layout's GDS is SHA-1 7a8cc46f) | 68757f4, run 73 |
+| DRC, LVS, equivalence, gate simulation | pass | pass | 68757f4, run 70 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included), then the power breakdown and own checks passed | 68757f4, run 70 |
+| Release run | SIGNOFF PASS at the release bars | not ended when this was written; run 66 on a clone of 60bb263 with the same layout: SIGNOFF PASS, 30 passed | 68757f4, run 72 |
 
 Runs and their records are in [runs/](runs/runs.rst).
 
@@ -133,14 +135,10 @@ The project needs the installed `signoff` command (the project's sign-off), the 
 implementation tools described in [tools/README.rst](tools/README.rst), the OpenROAD flow
 scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and Python 3.
 
-The test command, which CI runs through `.ci/run` (72 minutes with an empty HOME on a clean
-clone of 8e6a3a1, run 61, and 85 on 5f29b15, run 60, both while the release run shared the
-machine; 28 minutes alone on release 1.2's commit 927b195, run 45), is below. On a clean clone
-of 60bb263 (run 68) it stopped after 50 minutes at the clock report's failing cases, whose copy
-with an open hold buffer needed a hold buffer on an SRAM input that release 1.3's layout no longer
-has; f3766f4 mends the case, which then failed the report for its own reason in the release
-clone; the steps of `make ci` from there on were started in the CI clone and had not finished
-when this was written, and `make ci` as a whole was not run again on f3766f4 or later. The command is
+The test command, which CI runs through `.ci/run` (82 minutes with an empty HOME and a bare
+environment on a clean clone of the release commit 68757f4, run 71, while the release
+sign-off shared the machine; 28 minutes alone on release 1.2's commit 927b195, run 45), is
+below. The command is
 
     make ci
 
