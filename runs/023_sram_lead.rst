@@ -220,12 +220,20 @@ with an empty build folder, and its pipeline was run again from the start:
   report, as they must), the final equivalence proof, the views with their load check and its
   failing case, and the layout picture.
 * Run 72, ``signoff run signoff/constance_qb.toml --release -j 8`` in the clone of runs 69 and
-  70: started after run 70, not ended when this was written.
+  70::
+
+      PASS  lock         3 of 3 items passed
+      PASS  frozen       4 of 4 items passed
+      PASS  record       25 of 25 items passed
+      SIGNOFF PASS constance_qb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 * Run 73, ``make views`` and ``make views-check`` in the same clone, beside run 72: passed.
   The views give setup +43.16 ps and hold +20.46 ps at SS, +185.44 and +10.72 ps at FF, the
   reference registers and port delays of the integration notes' tables, and the hand-off
   constraints give the block's worst port slacks in each mode at each corner. After run 72,
-  ``make hand-off-gds`` and ``make hand-off-gds-broken`` wait for run 72.
+  ``make hand-off-gds`` passed: the hand-off GDS and the finished GDS are both SHA-1 7a8cc46f,
+  the GDS that run 72 read; ``make hand-off-gds-broken`` failed the copy with one byte changed,
+  as it must.
 
 Global route, read again on run 69's log. The first full route ends with 1 edge one track over
 the adjusted capacity on M3 (vertical, beside the pin edge of ``u_bank0.u_wheel_h0`` at x 70.1,

@@ -35,9 +35,9 @@ passed, lock and frozen among them, and the latency figures, the power breakdown
 project's own checks that the target runs after it passed. The flow gave the routed and finished
 databases of run 63 byte for byte (5_route SHA-1 52a5381b, 6_final.def 68873d6b), and the
 sign-off wrote runs/signoff.csv equal to the committed copy. In the same clone the release run,
-`signoff run signoff/constance_qb.toml --release`, was started after it (run 72) and had not
-ended when this was written, and `make views` and `make views-check` passed (run 73); `make
-hand-off-gds` waits for the release run. `make ci` through `.ci/run` passed on
+`signoff run signoff/constance_qb.toml --release`, ended in **SIGNOFF PASS** with 30 classes passed,
+lock, frozen and record (25 of 25) among them (run 72), and `make views`, `make views-check`,
+`make hand-off-gds` and `make hand-off-gds-broken` passed (run 73). `make ci` through `.ci/run` passed on
 a second clean clone of 68757f4 with an empty HOME (run 71). Runs 63 to 67 (record 023), on
 clones of 1bb960c and 60bb263, had given the same figures; their build folders were lost when
 the machine was shut down. The commits after 68757f4 change records, docs and the pending list
@@ -122,10 +122,10 @@ Open items. Which kind each is:
 | Power, workload, SS | | 223.6 mW, 199.2 of it in the macros (estimate; release 1.2: 225.9) | 68757f4, run 70 |
 | Hold buffers on SRAM inputs / SRAM clock buffers | | 0 / 102 (release 1.2: 11 on 8 pins / 103) | 68757f4, run 70 (clock report) |
 | Scan shift at 250 MHz | passes | 16 chains of 1,267 to 1,298 flops, 20,578 flops, pass | 68757f4, run 70 (own check) |
-| Hand-off GDS is the signed-off GDS | same bytes | not shown yet: `make hand-off-gds` runs after the release run (the finished layout's GDS is SHA-1 7a8cc46f) | 68757f4, run 73 |
+| Hand-off GDS is the signed-off GDS | same bytes | same bytes: hand-off and finished GDS both SHA-1 7a8cc46f, the GDS that run 72 read | 68757f4, run 73 |
 | DRC, LVS, equivalence, gate simulation | pass | pass | 68757f4, run 70 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included), then the power breakdown and own checks passed | 68757f4, run 70 |
-| Release run | SIGNOFF PASS at the release bars | not ended when this was written; run 66 on a clone of 60bb263 with the same layout: SIGNOFF PASS, 30 passed | 68757f4, run 72 |
+| Release run | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 passed (lock, frozen and record 25 of 25 included), figures equal to run 70's | 68757f4, run 72 |
 
 Runs and their records are in [runs/](runs/runs.rst).
 
