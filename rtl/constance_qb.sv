@@ -60,7 +60,6 @@ module constance_qb #(
   logic [3:0]        in_valid;
   logic [3:0][95:0]  in_quote;
   logic [3:0]        in_pop;
-  logic [3:0]        bank_full;
   logic [3:0]        qry_valid;
   logic [8:0]        qry_row;
   logic [3:0][511:0] bank_row;
@@ -69,6 +68,8 @@ module constance_qb #(
   logic [3:0]        upd_pop;
   logic [3:0]        urgent;
   logic [3:0]        starved;
+  logic [3:0]        behind;
+  logic [3:0]        owed_due;
   logic [3:0]        clear_done;
   logic [3:0]        inject_arm;
   logic [3:0]        inject_done;
@@ -172,8 +173,7 @@ module constance_qb #(
     .head_pop     (head_pop),
     .in_valid     (in_valid),
     .in_quote     (in_quote),
-    .in_pop       (in_pop),
-    .bank_full    (bank_full)
+    .in_pop       (in_pop)
   );
 
   // Banks, one per tier
@@ -196,6 +196,8 @@ module constance_qb #(
     .upd_pop        (upd_pop[0]),
     .urgent         (urgent[0]),
     .starved        (starved[0]),
+    .behind         (behind[0]),
+    .owed_due       (owed_due[0]),
     .clear_done     (clear_done[0]),
     .inject_arm     (inject_arm[0]),
     .inject_done    (inject_done[0]),
@@ -227,6 +229,8 @@ module constance_qb #(
     .upd_pop        (upd_pop[1]),
     .urgent         (urgent[1]),
     .starved        (starved[1]),
+    .behind         (behind[1]),
+    .owed_due       (owed_due[1]),
     .clear_done     (clear_done[1]),
     .inject_arm     (inject_arm[1]),
     .inject_done    (inject_done[1]),
@@ -258,6 +262,8 @@ module constance_qb #(
     .upd_pop        (upd_pop[2]),
     .urgent         (urgent[2]),
     .starved        (starved[2]),
+    .behind         (behind[2]),
+    .owed_due       (owed_due[2]),
     .clear_done     (clear_done[2]),
     .inject_arm     (inject_arm[2]),
     .inject_done    (inject_done[2]),
@@ -289,6 +295,8 @@ module constance_qb #(
     .upd_pop        (upd_pop[3]),
     .urgent         (urgent[3]),
     .starved        (starved[3]),
+    .behind         (behind[3]),
+    .owed_due       (owed_due[3]),
     .clear_done     (clear_done[3]),
     .inject_arm     (inject_arm[3]),
     .inject_done    (inject_done[3]),
@@ -307,9 +315,10 @@ module constance_qb #(
     .srst_n      (srst_n),
     .scan_en     (scan_en),
     .clear_done  (clear_done),
-    .bank_full   (bank_full),
     .urgent      (urgent),
     .starved     (starved),
+    .behind      (behind),
+    .owed_due    (owed_due),
     .query_valid (query_valid),
     .query_ready (query_ready),
     .query_data  (query_data),

@@ -27,6 +27,8 @@ module qb_bank #(
 
   output logic         urgent,
   output logic         starved,
+  output logic         behind,
+  output logic         owed_due,
   output logic         clear_done,
 
   input  logic         inject_arm,
@@ -155,6 +157,8 @@ module qb_bank #(
     .clear_done          (clear_done),
     .urgent              (urgent),
     .starved             (starved),
+    .behind              (behind),
+    .owed_due            (owed_due),
     .evt_late            (evt_late),
     .s0_valid            (s0_valid),
     .s0_quote            (s0_quote),

@@ -40,6 +40,8 @@ module qb_bank_scheduler (
   output logic        clear_done,
   output logic        urgent,
   output logic        starved,
+  output logic        behind,
+  output logic        owed_due,
   output logic        evt_late,
 
   output logic        s0_valid,
@@ -325,6 +327,23 @@ module qb_bank_scheduler (
   end
 
   assign starved = head_wait[3];
+
+  // Queries hold off while a quote has been passed over, until the input queue has drained,
+  // so that a query burst on this tier gives the inserts every frame they need. A late owed
+  // read with room for its update holds them off too, since it ranks below a query.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      behind <= 1'b0;
+      owed_due <= 1'b0;
+    end else begin
+      if (decide && quote_here && !pick_quote) begin
+        behind <= 1'b1;
+      end else if (!head_valid) begin
+        behind <= 1'b0;
+      end
+      owed_due <= owed_late & owed_room & ~owed_issue;
+    end
+  end
 
   // Read stage
   always_ff @(posedge clk) begin

@@ -2,8 +2,8 @@
 // Each bank has its own round-robin arbiter. We arbitrate a cycle ahead, on the next
 // heads of the port queues, so the grants are registered and a quote leaves for its bank
 // straight from the grant and entry flops. A bank starts with one credit per input queue
-// entry, spends one per quote sent and gets it back from in_pop. No credit means a full
-// input queue.
+// entry, spends one per quote sent and gets it back two cycles after in_pop, so a credit
+// of 0 can also mean a quote that has just left the queue.
 module qb_crossbar (
   input  logic             clk,
   input  logic             srst_n,
@@ -14,9 +14,7 @@ module qb_crossbar (
 
   output logic [3:0]       in_valid,
   output logic [3:0][95:0] in_quote,
-  input  logic [3:0]       in_pop,
-
-  output logic [3:0]       bank_full
+  input  logic [3:0]       in_pop
 );
 
   localparam int CREDITS = 4;
@@ -68,14 +66,10 @@ module qb_crossbar (
       grant <= '0;
       returned <= '0;
       credit <= {4{3'(CREDITS)}};
-      bank_full <= '0;
     end else begin
       grant <= grant_next;
       returned <= in_pop;
       credit <= credit_next;
-      for (int bank = 0; bank < 4; bank++) begin
-        bank_full[bank] <= credit_next[bank] == '0;
-      end
     end
   end
 

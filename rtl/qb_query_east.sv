@@ -8,9 +8,10 @@ module qb_query_east (
   input  logic              srst_n,
   input  logic              scan_en,
   input  logic [3:0]        clear_done,
-  input  logic [3:0]        bank_full,
   input  logic [3:0]        urgent,
   input  logic [3:0]        starved,
+  input  logic [3:0]        behind,
+  input  logic [3:0]        owed_due,
 
   input  logic              query_valid,
   output logic              query_ready,
@@ -51,7 +52,7 @@ module qb_query_east (
       east_valid <= 1'b0;
     end else begin
       banks_ready <= &clear_done;
-      ready <= banks_ready & ~take & ~|bank_full & ~|urgent & ~|starved;
+      ready <= banks_ready & ~take & ~|urgent & ~|starved & ~|behind & ~|owed_due;
       east_valid <= take;
     end
   end
