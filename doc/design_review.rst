@@ -50,9 +50,11 @@ First review of the plan
      - Queries to tier 0 every 2 or 4 cycles take bank 0's read slots. Its input queue
        fills, and head-of-line blocking in the port queues stops all four quote ports.
      - serious
-     - query_ready also falls while any bank's input queue is full, and the throughput
-       guarantee is stated per tier (one query every 16 cycles).
-     - +test=query_flood
+     - query_ready also falls while any bank is behind, from a frame in which a quote
+       waited in it until its input queue is empty, and the throughput guarantee is
+       stated per tier (one query every 16 cycles on average over a tick interval).
+     - +test=query_flood, with its query burst at a quote per cycle, and +test=urgency,
+       with its bursty throughput intervals
    * - 5
      - Evictions become urgent when the evictions left equal the frames left, but queries
        taken in the last cycles still take read slots, so two rows are still due at the
@@ -176,10 +178,10 @@ Second review of the plan
        none, so after a top-of-book stall the last state of an owed row is never sent.
      - serious
      - An owed read that has waited OWED_WAIT = 16 frames with room in the update queue
-       goes ahead of inserts. Owed rows go lowest first, the owed bit clears when the
-       update is queued, and sequence numbers are given at the queue, so each tier's
-       stream has no gaps.
-     - +test=backlog and +test=tob_stall
+       goes ahead of inserts and holds query_ready low until it issues. Owed rows are
+       taken 64 at a time, the owed bit clears when the update is queued, and sequence
+       numbers are given at the queue, so each tier's stream has no gaps.
+     - +test=backlog and +test=tob_stall, with its owed reads under a query flood
 
 
 Changes since the reviews

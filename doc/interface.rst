@@ -347,10 +347,13 @@ always absorbed. The quote then goes to the bank of its tier. Quotes of one port
 to one tier are merged in the order the port took them. No order is defined between
 quotes of different ports, nor between quotes of one port for different tiers.
 
-The block sustains one quote per cycle, spread evenly over the four tiers, as long as no
-tier gets more than one query every 16 cycles on average over a tick interval, ticks are
-at least 4,096 cycles apart, tob_ready is high and top-of-book updates stay below one per
-cycle on average.
+The block sustains one quote per cycle, spread evenly over the four tiers (the tiers in
+turn, or drawn at random with equal odds), as long as no tier gets more than one query
+every 16 cycles on average over a tick interval, ticks are at least 4,096 cycles apart,
+tob_ready is high and top-of-book updates stay below one per cycle on average. The
+queries may come in bursts, even on one tier, because the query port then waits for the
+inserts (see Query port). Runs of several quotes for one tier on one port are not
+covered.
 
 
 Query port
@@ -370,13 +373,29 @@ sends the update.
 query_ready is low in each of these cases:
 
 * in the cycle after every query transfer, so at most one query is taken every two cycles
-* while any bank's 4-entry input queue is full
+* while any bank is behind, which it is after a frame in which a quote of its tier waited
+  in the bank and the bank did other work (a query, an eviction, an owed read, or the
+  bucket read that an insert must wait for). With edge F starting that frame and edge G
+  starting the frame in which the bank takes the last quote waiting in it, query_ready is
+  low from cycle F+1 to cycle G+1
+* while any bank has a late owed read, which it has after an owed row has waited 16 frames
+  with room in the bank's update queue. With edge F starting the 16th such frame and edge
+  G starting the frame of the owed read, query_ready is low from cycle F+2 to cycle G,
+  except while the update queue has no room
 * while any bank is urgent, which it is only while it has evictions outstanding (its due
   register is not empty, or a bucket read is pending) and at least 1,528 frames (3,056
   cycles) have passed since its tick count last changed
 * while any bank is starved, which it is from the moment the quote at the head of its
   input queue has waited 8 frames until that quote's row operation issues
 * while rst_n is low and until the row clear has finished
+
+Frames start at the odd edges (see Tick). A quote transferred in cycle n on a port with
+an empty queue waits in its bank from cycle n+2 and can first take the frame that starts
+at edge n+3 or n+4, whichever is odd. A query transferred in cycle m takes the frame that
+starts at edge m+2 or m+3, whichever is odd. For example, a quote and a query for one
+tier transferred together in an even cycle n, with the block otherwise idle, both want
+the frame that starts at edge n+3. The query takes it, the quote takes the next one, and
+query_ready is low in cycle n+1 and in cycles n+4 to n+6.
 
 At other times query_ready is high, so with no traffic and no evictions it never falls.
 
@@ -403,9 +422,17 @@ updates, its seventh update is the first that cannot be held. An update that fin
 bank's update queue full is not queued.
 Instead the bank sets the row's bit in its 512-bit owed map and counts a top-of-book
 stall, once for every update diverted this way. Queries, inserts and evictions go on
-during the stall. When the queue has room again, the bank reads each owed row, lowest
-row index first, and queues the row's current best with cause 3 and the tick count as
-origin, whether or not it changed. The row's owed bit clears when that update is queued.
+during the stall. When the queue has room again, the bank reads each owed row and queues
+the row's current best with cause 3 and the tick count as origin, whether or not it
+changed. The row's owed bit clears when that update is queued. The bank reads the owed
+rows 64 at a time: the lowest group of 64 rows that holds an owed row, lowest row first.
+Rows owed after their group was taken wait for a later turn.
+
+Once the update queue has room, the bank issues an owed read within 38 cycles, and each
+further one within 38 cycles of the one before, whatever the queries and quotes do. Only
+urgent eviction work (see Query port) goes ahead and adds its frames. With tob_ready
+high and no other tier sending, a tier's cause-3 updates therefore leave at most 38
+cycles apart.
 
 Sequence numbers are given out as updates enter a bank's update queue, so each tier's
 stream has no gaps and no repeats. When the block has gone quiet after a stall, the last
@@ -422,18 +449,22 @@ increments its count at its next frame boundary. Counted from edge 0 of the last
 the count at edge t+3 and a tick in an odd cycle t at edge t+2. The register block keeps
 its own 24-bit count of ticks for TICK_COUNT.
 
-Ticks must be at least two cycles apart. Two ticks in consecutive cycles, the first in an
-even cycle, reach the banks in the same frame and advance their counts only once, while
-TICK_COUNT counts both. No tick should be given before the row clear has finished,
-because the specification does not say whether such a tick is counted.
+Ticks must be at least 4,096 cycles apart. Closer ticks, down to two cycles apart, count
+late buckets as below, but an entry may then be answered or kept after its expiry tick.
+Two ticks in consecutive cycles, the first in an even cycle, reach the banks in the same
+frame and advance their counts only once, while TICK_COUNT counts both. No tick should be
+given before the row clear has finished, because the specification does not say whether
+such a tick is counted.
 
 A quote transferred three or more cycles before a tick, into an otherwise idle bank,
 takes the old count for its expiry, and one transferred one or more cycles after the tick
-takes the new count. Between these the order is free.
+takes the new count. Between these the order is free. A query transferred in the cycle of
+a tick or later uses the new count, and one transferred two or more cycles before it the
+old count. For a query one cycle before the tick the order is free.
 
 **Late buckets.** A count change counts a late bucket in its bank when the bank has
 eviction work outstanding in the cycle before it. The new bucket's rows then join the
-outstanding ones, so no entry is lost. Eviction work is outstanding while a row marked
+outstanding ones. Eviction work is outstanding while a row marked
 due waits for its eviction, while a bucket that the count has passed waits for its read,
 and while a bucket read is in flight. A bucket read is in flight from the count change
 that calls for it to the end of the second frame after the frame in which it issues, when
@@ -483,7 +514,8 @@ are ignored, and unmapped addresses read 0.
      - RW
      - 0
      - bit 0 inject_arm, which clears itself when the injection is done, and bits [5:4]
-       inject_bank
+       inject_bank. Other bits read 0. A write taken in cycle n takes effect at edge n+2
+       and wins over the self-clear at that edge
    * - 0x002
      - STATUS
      - RO
@@ -550,6 +582,7 @@ block is quiet, the inserts and withdrawals of the four banks add up to the quot
 accepted minus the quotes rejected on the four ports. A read of port p's accepted or
 rejected counter taken in cycle n counts the quotes that port p transferred up to cycle
 n-2. A quote transferred in cycle n-1 or n is not included, and the next read includes it.
+A TICK_COUNT read taken in cycle n counts the ticks up to cycle n-1.
 
 **Parity error injection.** While inject_arm is set, the next row that bank inject_bank
 writes back gets the parity bit of its entry 0 inverted, and inject_arm then clears. Every
@@ -583,8 +616,8 @@ register port is served throughout the row clear, so clear_done can be polled.
 
 The first cycle in which a ready is high is an ordinary cycle. A quote or a query
 transferred in it is served like any other, and a query then reads an empty row, all
-zero. A register request that the master holds across the reset is taken once rst_n has
-been released and is answered then.
+zero. A register request held across the reset is taken in cycle 1 and acknowledged in
+cycle 3.
 
 
 Where requests meet
@@ -637,14 +670,13 @@ entry is still counted only once.
 
 **Queries flooding one tier.** The query port takes at most one query every two cycles,
 which is one per frame of the bank. Every query is answered in exactly 7 cycles. Quotes
-for that tier still get frames, because query_ready falls when the bank's input queue
-fills or its head quote has waited 8 frames. Queries for the other tiers wait while
-query_ready is low.
+and owed reads for that tier still get frames, because query_ready falls while the bank
+is behind or has a late owed read. Queries for the other tiers wait while query_ready is
+low.
 
 **Ticks far apart.** A bank is urgent only while it has evictions outstanding, so between
-ticks that are far apart, and with no input queue full or starved, query_ready is low
-only in the cycle after each transferred query. Ticks closer than 4,096 cycles are
-legal if they are at least two cycles apart, but they may count late buckets (see Tick).
+ticks that are far apart, with no bank behind or starved and no late owed read,
+query_ready is low only in the cycle after each transferred query.
 
 **Reset of the clock domain.** See Reset. No other clock domain exists, so no port is
 ever served by logic that is still in reset.

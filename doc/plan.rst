@@ -36,11 +36,12 @@ their tiers.
 **Crossbar.** Each bank has a round-robin arbiter that picks one of the port queue heads
 addressed to it, so at most one quote per bank and four in all move each cycle. The
 crossbar keeps 4 credits per bank, one for each entry of the bank's input queue. It
-spends a credit on every quote it sends and gets it back from the bank's ``in_pop`` pulse
-when the quote leaves the input queue, so a bank's queue is full exactly when its credits
-are 0 and the crossbar never needs the bank's queue state in the same cycle. A port whose
-head waits for a full bank holds back its quotes for other tiers too, which is why the
-query port also stops while an input queue is full (see Bank load per tick interval).
+spends a credit on every quote it sends and gets it back two cycles after the bank's
+``in_pop`` pulse, when the quote has left the input queue, so the crossbar never needs the
+bank's queue state in the same cycle. A bank with no credit may therefore hold fewer than
+four quotes. A port whose head waits for a bank without credit holds back its quotes for
+other tiers too, which is why the bank keeps its input queue short when queries compete
+for its frames (see Bank load per tick interval).
 
 **Bank engine.** Each bank (``qb_bank``, one per tier) works in two-cycle frames and does
 one row operation or one query per frame: an insert, an eviction, an owed read or a
@@ -147,7 +148,8 @@ In each read slot the scheduler takes the first of these that is ready:
 #. a query, which is never held back because its response has a fixed cycle
 #. urgent eviction work, which is a due eviction while the bank is urgent (the pending
    bucket read then goes with it, since inserts are held back)
-#. an owed read that has waited OWED_WAIT = 16 frames with room in the update queue
+#. an owed read that has waited OWED_WAIT = 16 frames with room in the update queue, which
+   also holds the query port off until it issues
 #. an insert or withdrawal from the head of the input queue
 #. a due eviction
 #. an owed read, when the update queue has room for it
@@ -263,11 +265,16 @@ bucket read.
    * - guaranteed queries, one per 16 cycles per tier
      - 256
 
-The guarantee is stated per tier, and with 255 frames spare. A heavier query load on one
-tier takes that bank's frames from its inserts. The bank's input queue then fills, and
-because a full queue would block every port whose head quote is for that tier, the query
-port stops while any input queue is full. The inserts of every tier keep flowing, and
-the queries pay.
+The guarantee is stated per tier, over a tick interval, and with 255 frames spare. The
+queries of a tier may come as one burst, and a bank whose every frame went to queries
+would fall behind its inserts, which need one frame in two. A full input queue is too
+late a sign for the query port, because the query path reacts three frames later and a
+port whose head waits for a bank holds back its quotes for the other tiers. A bank is
+therefore behind as soon as a frame goes to other work while a quote waits in it, and
+stays behind until its input queue is empty. While any bank is behind the query port
+stops. A bank under a query burst then splits its frames between the queries and the
+inserts that arrive, its queue never fills, and no port waits for it. The inserts of
+every tier keep flowing, and the queries pay.
 
 
 Eviction deadline
@@ -296,24 +303,30 @@ evictions take 513 more, so the bank is done at frame 2,044, four frames before 
 earliest next count change.
 
 Urgency needs outstanding work, so between ticks far apart, or with an empty bucket, the
-query port never stops for it. Ticks closer than 4,096 cycles are still handled. A count
-change that finds evictions outstanding is counted as a late bucket, and the new bucket
-is ORed into the due register, so no entry is lost.
+query port never stops for it. A count change that finds evictions outstanding is counted
+as a late bucket, and the new bucket is ORed into the due register.
 
 
 Starved inserts and owed reads
 ------------------------------
 
 Queries always win the read slot, and the query port can send one query per frame to
-one tier. Without a further rule a quote at the head of that bank's input queue could
-wait for as long as the queries last, because the queue is not full. When the head quote
-has waited INSERT_WAIT = 8 frames the bank raises ``starved``, and query_ready stays low
-until that quote issues. The queries already accepted still take their frames first.
+one tier. A quote that waits for a frame makes its bank behind (``behind``, see Bank load
+per tick interval), which stops the query port until the bank's input queue is empty.
+When the head quote has still waited INSERT_WAIT = 8 frames, as it can behind urgent
+evictions, the bank raises ``starved``, and query_ready stays low until that quote
+issues. The queries already accepted still take their frames first.
 
-Owed reads have the lowest priority, so a bank busy with inserts in every frame would
-never send its conflated updates. An owed read that has waited OWED_WAIT = 16 frames
-with room in the update queue therefore goes ahead of inserts. Owed rows are taken
-lowest row index first.
+Owed reads have the lowest priority, so a bank busy with inserts or queries in every
+frame would never send its conflated updates. An owed read that has waited OWED_WAIT =
+16 frames with room in the update queue therefore goes ahead of inserts, and the bank
+raises ``owed_due``, which keeps query_ready low until the read issues. Up to two
+queries accepted before query_ready fell still take their frames, so the read issues at
+most 18 frames after the first frame with room, and the next one at most 19 frames after
+it (38 cycles). Owed rows are taken like due rows, 64 at a time: the lowest group of 64
+rows that holds an owed row moves into the scan's working word when the word is empty,
+and is read lowest row first. Rows owed after their group was taken wait for a later
+turn.
 
 
 Reset and row clear
@@ -337,8 +350,9 @@ from edge 2 every bank writes zero to one address of all eight row macros per cy
 wheel macro while the address is below 64. The last write is at edge 257. A STATUS
 read taken in cycle 257 or later sees clear_done, and the readies rise together in
 cycle 259, one cycle later than the banks' own clear_done, because each unit registers
-it once more before it gates a ready. The register port answers from
-edge 2 on, so STATUS.clear_done can be polled during the clear. The memories start
+it once more before it gates a ready. The register port takes a request
+from cycle 1 on, and a request held across the reset is acknowledged in cycle 3, so
+STATUS.clear_done can be polled during the clear. The memories start
 unknown in simulation, and the clear is what makes them zero.
 
 
@@ -1287,6 +1301,16 @@ The quote's top-of-book update moves from cycle 7 or 8 to cycle 8 or 9, which st
 the limit of 9 with nothing to spare, and a query now sees a quote of the same row only
 when it is transferred at least one cycle later than before (interface, Where requests
 meet). Throughput, query latency and the port widths stay as they were.
+
+**Query port flow control.** Two testbench cases failed against the interface. With
+quotes on port 0 in every cycle and a burst of 256 tier-0 queries, port 0's ready fell
+in 193 cycles, because the query port stopped only while a bank's credits were 0 and each
+returning credit opened it again. Under a query flood on one tier, the owed reads of that
+tier waited for as long as the flood lasted. The crossbar's full-queue signal is gone.
+Each bank now raises ``behind`` and ``owed_due`` (Bank load per tick interval, Starved
+inserts and owed reads), and the query port stops while either is high. Query latency,
+the quote's update latency, the urgency and starved rules and the port widths stay as
+they were.
 
 **Outputs reset.** resp_tag, resp_row, tob_data and reg_rdata came from registers that
 load only with a response, an update or a read, so they were unknown from reset until
