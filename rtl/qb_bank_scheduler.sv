@@ -264,7 +264,8 @@ module qb_bank_scheduler (
       pick_query = 1'b1;
     end else if (urgent && evict_valid) begin
       pick_evict = 1'b1;
-    end else if (owed_late && owed_valid && owed_room) begin
+    end else if (owed_late && owed_valid && owed_room && !evict_valid) begin
+      // due evictions first, since they must be done before the next count change
       pick_owed = 1'b1;
     end else if (quote_here && !insert_blocked) begin
       pick_quote = 1'b1;
@@ -330,7 +331,8 @@ module qb_bank_scheduler (
 
   // Queries hold off while a quote has been passed over, until the input queue has drained,
   // so that a query burst on this tier gives the inserts every frame they need. A late owed
-  // read with room for its update holds them off too, since it ranks below a query.
+  // read with room for its update holds them off too, since it ranks below a query, but
+  // not while evictions are due, because it waits for them.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       behind <= 1'b0;
@@ -341,7 +343,7 @@ module qb_bank_scheduler (
       end else if (!head_valid) begin
         behind <= 1'b0;
       end
-      owed_due <= owed_late & owed_room & ~owed_issue;
+      owed_due <= owed_late & owed_room & ~evict_valid & ~owed_issue;
     end
   end
 
