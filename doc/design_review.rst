@@ -178,9 +178,10 @@ Second review of the plan
        none, so after a top-of-book stall the last state of an owed row is never sent.
      - serious
      - An owed read that has waited OWED_WAIT = 16 frames with room in the update queue
-       goes ahead of inserts and holds query_ready low until it issues. Owed rows are
-       taken 64 at a time, the owed bit clears when the update is queued, and sequence
-       numbers are given at the queue, so each tier's stream has no gaps.
+       and no eviction due goes ahead of inserts and holds query_ready low until it
+       issues. Owed rows are taken 64 at a time, the owed bit clears when the update is
+       queued, and sequence numbers are given at the queue, so each tier's stream has
+       no gaps.
      - +test=backlog and +test=tob_stall, with its owed reads under a query flood
 
 

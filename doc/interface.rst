@@ -379,9 +379,10 @@ query_ready is low in each of these cases:
   starting the frame in which the bank takes the last quote waiting in it, query_ready is
   low from cycle F+1 to cycle G+1
 * while any bank has a late owed read, which it has after an owed row has waited 16 frames
-  with room in the bank's update queue. With edge F starting the 16th such frame and edge
-  G starting the frame of the owed read, query_ready is low from cycle F+2 to cycle G,
-  except while the update queue has no room
+  with room in the bank's update queue. With edge F starting the 16th such frame, or the
+  first frame after it with no eviction due, and edge G starting the frame of the owed
+  read, query_ready is low from cycle F+2 to cycle G, except while the update queue has no
+  room
 * while any bank is urgent, which it is only while it has evictions outstanding (its due
   register is not empty, or a bucket read is pending) and at least 1,528 frames (3,056
   cycles) have passed since its tick count last changed
@@ -429,10 +430,11 @@ rows 64 at a time: the lowest group of 64 rows that holds an owed row, lowest ro
 Rows owed after their group was taken wait for a later turn.
 
 Once the update queue has room, the bank issues an owed read within 38 cycles, and each
-further one within 38 cycles of the one before, whatever the queries and quotes do. Only
-urgent eviction work (see Query port) goes ahead and adds its frames. With tob_ready
-high and no other tier sending, a tier's cause-3 updates therefore leave at most 38
-cycles apart.
+further one within 38 cycles of the one before, whatever the queries and quotes do, as
+long as the bank has no eviction due. Due evictions go first, because they must be done
+before the next count change, and the owed reads then follow within 38 cycles of the
+frame in which the last due eviction issues. With tob_ready high, no eviction due and no
+other tier sending, a tier's cause-3 updates therefore leave at most 38 cycles apart.
 
 Sequence numbers are given out as updates enter a bank's update queue, so each tier's
 stream has no gaps and no repeats. When the block has gone quiet after a stall, the last

@@ -148,8 +148,8 @@ In each read slot the scheduler takes the first of these that is ready:
 #. a query, which is never held back because its response has a fixed cycle
 #. urgent eviction work, which is a due eviction while the bank is urgent (the pending
    bucket read then goes with it, since inserts are held back)
-#. an owed read that has waited OWED_WAIT = 16 frames with room in the update queue, which
-   also holds the query port off until it issues
+#. an owed read that has waited OWED_WAIT = 16 frames with room in the update queue and
+   no eviction due, which also holds the query port off until it issues
 #. an insert or withdrawal from the head of the input queue
 #. a due eviction
 #. an owed read, when the update queue has room for it
@@ -323,10 +323,13 @@ frame would never send its conflated updates. An owed read that has waited OWED_
 raises ``owed_due``, which keeps query_ready low until the read issues. Up to two
 queries accepted before query_ready fell still take their frames, so the read issues at
 most 18 frames after the first frame with room, and the next one at most 19 frames after
-it (38 cycles). Owed rows are taken like due rows, 64 at a time: the lowest group of 64
-rows that holds an owed row moves into the scan's working word when the word is empty,
-and is read lowest row first. Rows owed after their group was taken wait for a later
-turn.
+it (38 cycles). The late owed read and owed_due both wait while an eviction is due. The
+evictions have the next count change as their deadline and the owed reads have none, and
+under a query burst with a full bucket an owed read taken ahead of the evictions leaves
+them for the urgent frames, which then take the inserts' frames. Owed rows are taken
+like due rows, 64 at a time: the lowest group of 64 rows that holds an owed row moves
+into the scan's working word when the word is empty, and is read lowest row first. Rows
+owed after their group was taken wait for a later turn.
 
 
 Reset and row clear
@@ -1302,15 +1305,17 @@ the limit of 9 with nothing to spare, and a query now sees a quote of the same r
 when it is transferred at least one cycle later than before (interface, Where requests
 meet). Throughput, query latency and the port widths stay as they were.
 
-**Query port flow control.** Two testbench cases failed against the interface. With
+**Query port flow control.** Three testbench cases failed against the interface. With
 quotes on port 0 in every cycle and a burst of 256 tier-0 queries, port 0's ready fell
 in 193 cycles, because the query port stopped only while a bank's credits were 0 and each
 returning credit opened it again. Under a query flood on one tier, the owed reads of that
-tier waited for as long as the flood lasted. The crossbar's full-queue signal is gone.
-Each bank now raises ``behind`` and ``owed_due`` (Bank load per tick interval, Starved
-inserts and owed reads), and the query port stops while either is high. Query latency,
-the quote's update latency, the urgency and starved rules and the port widths stay as
-they were.
+tier waited for as long as the flood lasted. With bursty queries and a full bucket due in
+every bank at each tick, late owed reads took frames from the evictions, and the urgent
+evictions that were left then took the inserts' frames. The crossbar's full-queue signal
+is gone. Each bank now raises ``behind`` and ``owed_due`` (Bank load per tick interval,
+Starved inserts and owed reads), the query port stops while either is high, and a late
+owed read waits for due evictions. Query latency, the quote's update latency, the urgency
+and starved rules and the port widths stay as they were.
 
 **Outputs reset.** resp_tag, resp_row, tob_data and reg_rdata came from registers that
 load only with a response, an update or a read, so they were unknown from reset until
