@@ -382,7 +382,8 @@ query_ready is low in each of these cases:
   with room in the bank's update queue. With edge F starting the 16th such frame, or the
   first frame after it with no eviction due, and edge G starting the frame of the owed
   read, query_ready is low from cycle F+2 to cycle G, except while the update queue has no
-  room
+  room. While evictions are due it can also be low for one cycle when the eviction scan
+  moves on to its next group of 64 rows
 * while any bank is urgent, which it is only while it has evictions outstanding (its due
   register is not empty, or a bucket read is pending) and at least 1,528 frames (3,056
   cycles) have passed since its tick count last changed
