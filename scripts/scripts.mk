@@ -134,7 +134,7 @@ check-chains:
 # (CHAIN_NARROW_NET) runs narrow on M7, on a copy with one point of that net garbled, and against
 # a pending row that leaves out one of the nets over the bound (or, with no net over it, a row
 # that names a net that is not)
-CHAIN_NARROW_NET ?= sram_clock_1_1
+CHAIN_NARROW_NET ?= sram_clock_0_1
 check-chains-broken:
 	@test -f $(CHAIN_DEF) || { echo "check-chains-broken: no DEF $(CHAIN_DEF)"; exit 1; }
 	@mkdir -p $(CHAIN_BROKEN_DIR)
