@@ -13,9 +13,10 @@ The quote decoders abut the west edge, the query, response and top-of-book logic
 the east, and the time base, register bus, scan access, clk and rst_n come in from the
 south. The north edge has no pins. Coordinates are in um from the die's lower-left corner.
 Every figure in this section and the next is from run 30, the layout of commit 9361852. The
-outline, ports, pins and pin order have not changed since: release 1.3's sign-off (run 64)
-found 0 changes in each against release 1.2's finished layout, and ``make pin-table`` on
-release 1.3's finished DEF (run 63) writes the same pins as doc/pins.rst holds from run 30.
+outline, ports, pins and pin order have not changed since: the sign-offs of release 1.3
+(run 64) and release 1.4 (run 76) found 0 changes in each against release 1.2's finished
+layout, and ``make pin-table`` on release 1.3's finished DEF (run 63) writes the same pins as
+doc/pins.rst holds from run 30 (not rerun on release 1.4's).
 Release 1.3's figures below name runs 63 to 67, on clones of commits 1bb960c and 60bb263. Runs
 69 to 73, the release pipeline again on a clean clone of the release commit 68757f4, built the
 same routed and finished databases and gave the same sign-off figures, clock report and views.
@@ -72,7 +73,7 @@ cells and of all M1 to M4 shapes. It holds a hard placement blockage and routing
 on M1 to M4, and no standard-cell row crosses it, so no rail, tap or fill cell lands
 there. The buses and the power grid's straps pass over it on M5 and above. On run 30's
 layout the keep-out check found no M1 to M4 shape and no instance inside the monitor area,
-and so it did on release 1.3's (run 65).
+and so it did on release 1.3's (run 65) and release 1.4's (run 77).
 
 
 Power
@@ -114,6 +115,7 @@ sign-off of release 1.1, is the first to do so:
 ======================================  ======  ==========  ===============  ===============
 Run                                     Corner  Power (mW)  VDD drop         VSS drop
 ======================================  ======  ==========  ===============  ===============
+run 76, sign-off of release 1.4         SS      223.8       1.76% (11.1 mV)  1.50% (9.5 mV)
 run 64, sign-off of release 1.3         SS      223.6       1.82% (11.5 mV)  1.57% (9.9 mV)
 run 56, release 1.3's first layout      SS      223.5       1.80% (11.3 mV)  1.54% (9.7 mV)
 run 43, sign-off of release 1.2         SS      225.9       1.75% (11.1 mV)  1.56% (9.8 mV)
@@ -123,7 +125,11 @@ trial at SS on release 1.0's layout     SS      226.3       1.58% (10.0 mV)  1.5
 run 30, the flow's final report         SS      232         2.73% (17.2 mV)  2.93% (18.4 mV)
 ======================================  ======  ==========  ===============  ===============
 
-Run 64 is on the layout of commit 1bb960c (release 1.3, a new layout of the same netlist), run
+Run 76 is on the layout of commit 1f22b2a (release 1.4, the RTL with the query port mended,
+laid out anew). In run 76 the macros drew 199.3 mW of the total and the cells 24.5 mW, and the
+worst points lie at (335.9, 287.0) um on VDD, at an SRAM clock buffer by the north core edge,
+and at (336.1, 286.7) um on VSS beside it. Run 64 is on the layout of commit 1bb960c (release
+1.3, a new layout of the same netlist), run
 56 on release 1.3's first layout (commit b1f47f8), run 43 on that of commit 8eac71f (the chain
 ECO on release 1.1's layout), run 37 on that of commit c4392ae, the others on that of commit
 9361852. The trial at SS ran only the sign-off's power and IR classes, not a whole sign-off. In
@@ -172,17 +178,17 @@ apart 33.9 mV.
 ===========================  ========================================================
 Item                         Requirement at SS, 0.63 V
 ===========================  ========================================================
-current                      223.6 mW, about 355 mA on each rail (run 64,
+current                      223.8 mW, about 355 mA on each rail (run 76,
                              estimate), about 20 mA for each M9 strap
 feed points                  on every one of the 18 VDD and 19 VSS M9 straps, at most
                              about 43 um apart along each
-drop left outside the block  7.4 mV (1.18 points) on VDD and 9.0 mV (1.43 points) on
-                             VSS, of the 18.9 mV limit (run 64)
+drop left outside the block  7.8 mV (1.24 points) on VDD and 9.4 mV (1.50 points) on
+                             VSS, of the 18.9 mV limit (run 76)
 ===========================  ========================================================
 
 The drop left outside the block covers the chip's grid up to the feed points and the drop
-along the straps between them, about 2.4 mV at a 43 um spacing, so about 6.6 mV remains
-for the chip's grid itself on VSS and about 5.0 mV on VDD. These shares rest on run 64 and,
+along the straps between them, about 2.4 mV at a 43 um spacing, so about 7.0 mV remains
+for the chip's grid itself on VSS and about 5.4 mV on VDD. These shares rest on run 76 and,
 for the spacing, on the flow's load, and are estimates. The chip's drop at the feed points adds to the block's own one for one.
 
 
@@ -208,21 +214,23 @@ answers during the clear, so ``STATUS.clear_done`` can be polled.
 Clock
 ~~~~~
 
-One tree of 1,580 buffers (529 BUFx4f, 326 BUFx6f and 725 BUFx12f) runs from clk to the
-20,580 register clock pins, with 125 clock gates on the register groups. The figures below are
-the clock report on the layout of release 1.3 (commit 1bb960c, run 65) in func mode, with clk driven as the constraints drive it. The report gives the registers' mean arrival, their spread
+One tree of 1,445 buffers (233 BUFx4f, 371 BUFx6f and 841 BUFx12f) runs from clk to the
+20,584 register clock pins, with 125 clock gates on the register groups, and the SRAM clock
+chains add 102 BUFx12f (run 76's power breakdown). The figures below are the clock report on
+the layout of release 1.4 (commit 1f22b2a, run 77) in func mode, with clk driven as the
+constraints drive it. The report gives the registers' mean arrival, their spread
 and the SRAM lead on the flow's own extraction, and those figures are used here. It gives
 the earliest and latest arrivals on placement estimates only.
 
 ===================================  ==============  ==============  ===========================
 Figure (ps)                          FF              SS              Source
 ===================================  ==============  ==============  ===========================
-registers' mean clock arrival        182.3           299.5           run 65, extracted
-spread of the register arrivals      34.0            42.9            run 65, extracted
-earliest to latest register arrival  175.1 to 201.6  294.4 to 320.4  run 65, placement estimate
-SRAM clock lead, mean over the 40    66.6            105.0           run 65, extracted, estimate
-SRAM clock lead, range over the 40   50.9 to 79.2    74.1 to 120.6   run 65, extracted, estimate
-SRAMs outside the window             0               0               run 65, extracted, estimate
+registers' mean clock arrival        194.9           320.0           run 77, extracted
+spread of the register arrivals      31.4            45.0            run 77, extracted
+earliest to latest register arrival  186.0 to 206.1  311.7 to 332.1  run 77, placement estimate
+SRAM clock lead, mean over the 40    67.2            108.5           run 77, extracted, estimate
+SRAM clock lead, range over the 40   57.5 to 78.5    94.5 to 119.6   run 77, extracted, estimate
+SRAMs outside the window             0               0               run 77, extracted, estimate
 window for the lead                  45 to 163       21 to 161       plan, estimate
 ===================================  ==============  ==============  ===========================
 
@@ -234,19 +242,20 @@ The SRAM clock pins hang on the register tree ahead of the registers' mean arriv
 lead, through chains on a wide rule from two SRAM roots on the root net, three of them from
 the root net itself by the port (plan, SRAM clock structure). The window is the one the plan
 derives (SRAM clock lead), the range in which the SRAM inputs meet hold without hold buffers and
-the read data meets hold at the flops, with 10 ps of margin. On release 1.3's layout all 40
-SRAMs lead inside the window at both corners; on its first layout (b1f47f8) the two of bank 1
-row s3 led by only 34.3 and 34.5 ps at FF. Since release 1.3 the chains go first in the main
-route, held to M6 and M7, and two chain nets keep 4.3 and 17.3 um of narrow or tapered wire
-beyond their pins (pending list, sram_chain_rule). No hold buffer remains on an SRAM input,
+the read data meets hold at the flops, with 10 ps of margin. On the layouts of releases 1.3
+and 1.4 all 40 SRAMs lead inside the window at both corners; on release 1.3's first layout
+(b1f47f8) the two of bank 1 row s3 led by only 34.3 and 34.5 ps at FF. Since release 1.3 the
+chains go first in the main route, held to M6 and M7, and on release 1.4's layout thirteen
+chain nets keep 2.5 to 8.8 um of narrow or tapered wire beyond their pins (pending list,
+sram_chain_rule). No hold buffer remains on an SRAM input,
 against 11 on 8 pins in release 1.2 and 245 in release 1.0. The lead asks nothing more of
 the chip's clock, but every figure here that touches an SRAM rests on the macros'
 typical-only views and is an estimate.
 
 In shift mode scan_en is held at 1 and clk runs at 4.0 ns on the same tree. Every port
 then has a budget of 1.6 ns from the same mean arrival, and rst_n keeps its bound of one
-functional period. The 16 chains hold 1,267 to 1,298 flops each on release 1.3's final
-netlist (run 65), stitched along the clock gates, so a load takes 1,298 shift cycles, 5.2 us.
+functional period. The 16 chains hold 1,270 to 1,302 flops each on release 1.4's final
+netlist (run 77), stitched along the clock gates, so a load takes 1,302 shift cycles, 5.2 us.
 
 What the chip's clock must give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

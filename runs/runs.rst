@@ -79,6 +79,11 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 71    make ci (CI)        68757f4   +43.6       0          +10.7      0           0         73,097       023_sram_lead.rst
 72    release of run 69   68757f4   +45.4       0          +7.5       n/a         0         73,097       023_sram_lead.rst
 73    views of run 69     68757f4   n/a         n/a        n/a        n/a         n/a       73,097       023_sram_lead.rst
+74    make test           ad738d5   n/a         n/a        n/a        n/a         n/a       n/a          024_query_port.rst
+75    GDS (scratch)       1f22b2a   +44.4       0          +10.8      4 tracks    0         73,227       024_query_port.rst
+76    sign-off (clone)    ad738d5   +39.0       0          +10.4      n/a         0         73,227       024_query_port.rst
+77    own checks, run 76  e4281d0   n/a         n/a        n/a        n/a         n/a       73,227       024_query_port.rst
+78    make ci (CI)        e4281d0   +44.4       0          +10.8      4 tracks    0         73,227       024_query_port.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 15 to 22 carry the west input register. Run 15 ran on a working tree that was never

@@ -11,54 +11,46 @@ everything seen at the ports and registers is in the interface specification
 ([doc/interface.rst](doc/interface.rst)). Chip integration takes the block from its views
 and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
-![Finished layout of release 1.3 (run 63; run 69 gave the same DEF)](runs/layout.png)
+![Finished layout of release 1.4 (run 76; run 75 gave the same DEF)](runs/layout.png)
 
 ## Status
 
-**Release 1.3 is commit 68757f4, whose layout is that of commit 1bb960c.** It lays release 1.2's
-netlist out again in the same floorplan, with the same macro places, pins, power grid, outline
-and die, and recovers power and area: the repairs' margins come from release 1.2's own
-endpoints, the scan chains are stitched along the clock gates, surplus hold buffers are taken
-back on the routed layout, a threshold swap moves logic with setup to spare to
-higher-threshold cells of the same size, the SRAM clock chains go first in the main route on M6
-and M7, so that the chain ECO no longer runs, and the three SRAM clock chains that the other taps
-leave latest start on the root net by the port (plan, Timing margins, Clocking and scan and SRAM
-clock structure; [runs/022_power_recovery.rst](runs/022_power_recovery.rst),
-[runs/023_sram_lead.rst](runs/023_sram_lead.rst)). The RTL, the testbench, the directed cases
-and both modes' constraints are those of release 1.2, and the synthesized netlist has release
-1.2's SHA-1 (c35aaf6c). 68757f4 changes, against 1bb960c, only the pending list (60bb263), the
-clock report's failing case (f3766f4), and records.
+**Release 1.4 is the layout of commit 1f22b2a, signed off by run 76.** It mends the query
+port's flow control and lays the mended RTL out anew in release 1.3's floorplan, with the same
+macro places, pins, power grid, outline and die. Three testbench cases written from the
+interface failed on release 1.3's RTL, and now pass: a burst of 256 tier-0 queries against a
+quote in every cycle on port 0 (quote0_ready was low in 193 cycles), three tick intervals with
+a full bucket in every bank and each interval's queries in bursts (785 quotes per 1,000 cycles,
+now 1,000), and the owed top-of-book updates under a query flood (none during 6,000 cycles,
+now 38 cycles apart at most). The query port now stops while a bank is behind on its quotes or
+has a late owed read, and a late owed read waits for due evictions (interface, Query port and
+Top-of-book port; plan, Changes after the freeze; [runs/024_query_port.rst](runs/024_query_port.rst)).
+The interface specification also states the owed reads' order, the tick spacing of 4,096
+cycles and the outcomes it had left open. The constraints, the directed cases and the flow's
+scripts are those of release 1.3.
 
-On a clean clone of 68757f4 placed beside the locked limits, with an empty build folder,
-`make signoff SIGNOFF_ARGS=--record` (runs 69 and 70) ended in **SIGNOFF PASS** with 29 classes
-passed, lock and frozen among them, and the latency figures, the power breakdown and the
-project's own checks that the target runs after it passed. The flow gave the routed and finished
-databases of run 63 byte for byte (5_route SHA-1 52a5381b, 6_final.def 68873d6b), and the
-sign-off wrote runs/signoff.csv equal to the committed copy. In the same clone the release run,
-`signoff run signoff/constance_qb.toml --release`, ended in **SIGNOFF PASS** with 30 classes passed,
-lock, frozen and record (25 of 25) among them (run 72), and `make views`, `make views-check`,
-`make hand-off-gds` and `make hand-off-gds-broken` passed (run 73). `make ci` through `.ci/run` passed on
-a second clean clone of 68757f4 with an empty HOME (run 71). Runs 63 to 67 (record 023), on
-clones of 1bb960c and 60bb263, had given the same figures; their build folders were lost when
-the machine was shut down. The commits after 68757f4 change records, docs and the pending list
-(the row grt_overflow goes, since the global route that detailed routing starts from has no
-overflow, record 023); no input of the flow or of the sign-off.
+On a clean clone of ad738d5 placed beside the locked limits, with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record` (run 76) ended in **SIGNOFF PASS** with 29 classes passed,
+lock and frozen among them (0 changes to ports, pins, pin order and outline against release
+1.2's finished DEF), and the latency figures and the power breakdown passed. The own checks
+stopped at the chain check, whose pending row did not yet name the new layout's nets; in the
+same clone moved to e4281d0 `make own-checks` passed (run 77). The flow gave the routed and
+finished databases of the scratch flow of 1f22b2a (run 75) byte for byte (5_route SHA-1
+97822cab, 6_final.def 44f1e59b). The commits after ad738d5 change the testbench (one more
+part, owed reads against due evictions), the pending list, the chain check's failing case,
+docs and records; no input of the flow.
 
-Release 1.3's first layout, commit b1f47f8 (runs 55 to 58, record 022), also signed off, but
-the two SRAMs of bank 1 row s3 led the registers by 34.3 and 34.5 ps at FF, below the plan's
-window of 45 ps. On the release layout all 40 lead inside both windows (FF 50.9 to 79.2 ps).
+Against release 1.3 (run 70), on the sign-off's own figures: setup at SS is +39.0 ps (release
+1.3: +45.4), hold at FF +10.4 ps (+7.5), the cells' power 24.502 mW (24.356), which is 8.0%
+below release 1.2's 26.640 mW where 10% was the target, the hold buffers 1,415 (1,476), the
+cell area 15,359.4 um2 (15,229.2) and the synthesized cells 77,978 (75,894). The new layout
+has thirteen SRAM clock chain nets over the chain check's bound (release 1.3: two) and 4
+tracks of overflow on the global route that detailed routing starts from (release 1.3: 0);
+both are on the pending list.
 
-Against release 1.2 (run 43), on the sign-off's own figures at SS on the workload: the
-cells' power fell from 26.640 to 24.356 mW (8.6% lower), the hold buffers from 4,257 to
-1,476, the cell area from 15,525.8 to 15,229.2 um2, and setup rose from +25.1 to
-+45.4 ps; hold at FF is +7.5 ps (release 1.2: +13.8). The cells' power missed its
-target of 10% (pending, cell_power_target).
-
-Release 1.2's [frozen] table, which compared its layout with release 1.1's base layers, is
-gone: this layout has new base layers throughout. The frozen class now starts from
-signoff/interface_1_2.def, which scripts/interface_def.py generates from release 1.2's
-finished DEF (its ports, pins and outline), and keeps the ports, pins, pin order and
-outline, so the interface is shown unchanged.
+**Release 1.3 is commit 68757f4**, signed off by runs 70 and 72
+([runs/023_sram_lead.rst](runs/023_sram_lead.rst)): release 1.2's netlist laid out anew with
+less power and area.
 
 **Release 1.2 is commit 8eac71f**, signed off by runs 43 and 44
 ([runs/021_chain_eco.rst](runs/021_chain_eco.rst)), **release 1.1 is commit c4392ae**,
@@ -73,59 +65,66 @@ for a reason from a report or a review (plan, Changes after the freeze).
 
 Open items. Which kind each is:
 
-- **Targets not met, on the pending list:** the cells' power is 8.6% below release 1.2's,
-  where 10% was the target (cell_power_target; five layouts tried, runs/022 and runs/023).
-  Two of the 102 SRAM clock chain nets keep 4.3 and 17.3 um of wire off the rule, over the
-  chain check's bound (sram_chain_rule).
+- **Targets not met, on the pending list:** the cells' power is 8.0% below release 1.2's,
+  where 10% was the target (cell_power_target; five layouts tried for it in release 1.3,
+  runs/022 and runs/023; release 1.4's new layout gives 24.502 mW).
+  Thirteen of the 102 SRAM clock chain nets keep 2.5 to 8.8 um of wire off the rule, over the
+  chain check's bound (sram_chain_rule). The global route that detailed routing starts from
+  ends 4 tracks over the adjusted capacity on 4 gcell edges, all with free tracks, and detailed
+  routing leaves 0 markers (grt_overflow). No layout change was tried for these in release 1.4.
 - **Limits of the kit:** the SRAMs have typical-only views, so every slack, lead, power and
   drop figure is an estimate; the kit has no LVS deck and no antenna rules.
 - **Limits of the sign-off tool:** the DRC deck runs on a sample of 238 of the die's 1,189
-  windows, and 141,905 markers in 16 stock rules are not judged; equivalence is proved with
+  windows, and 142,059 markers in 14 stock rules are not judged; equivalence is proved with
   scan_en at 0 only.
 - **Within the specification's bar:** one mutant survives, a wheel macro clocked on the other
   edge, which no port can see (runs/004).
+- **Known behaviour, stated in the interface:** while evictions are due, the late owed read's
+  rule can hold query_ready low for one cycle when the eviction scan moves to its next group
+  of 64 rows. Under bursty queries the queries pay: in the burst throughput test 35 to 51 of
+  an interval's 1,024 queries are still waiting at the next tick.
 - **Not in scope, said plainly:** capture through the SRAMs is not tested (plan, Clocking and
-  scan), and no flat timing of the block inside a chip was run. The 834 hold buffers left on
+  scan), and no flat timing of the block inside a chip was run. The 655 hold buffers left on
   paths from the input ports come from the repairs' ideal input drivers, which this release
-  does not change. The pending list of the release commit 68757f4 still holds the row
-  grt_overflow, which took the first full global route's figure and named its layer wrongly
-  (M5 for M3); the commit after it removes the row (record 023).
+  does not change.
 
 ## Targets and results
 
 | Target | Specification | Result | Commit, run |
 |---|---|---|---|
-| Sustained quotes per 1,000 cycles | at least 1,000 | 1,000 | 68757f4, run 70 (bench workload) |
-| Query to response, worst bank | at most 7 cycles | 7 in all four banks, on the RTL and on the synthesized and final netlists | 68757f4, run 70 (bench and gate simulation, latency test) |
-| Quote to top-of-book, worst tier | at most 9 cycles | 9 | 68757f4, run 70 (bench latency) |
-| Cells (synthesized) | planned 75,894 (the statement of work's estimate was 85,000), at most 170,000 | 75,894 at ENTRIES 8, 40 macros; netlist SHA-1 c35aaf6c, release 1.2's | 68757f4, run 70 |
-| Cells' power, workload, SS (sign-off total less macros) | at least 10% below release 1.2's 26.640 mW, so at most 23.976 mW | 24.356 mW, 8.6% lower (estimate; not met, pending cell_power_target); first layout 24.296 mW | 68757f4, run 70 (power breakdown) |
-| Hold buffers in the finished layout | at most half of release 1.2's 4,257 | 1,476 | 68757f4, run 70 (power breakdown) |
-| Cell area (cell_area_um2) | below release 1.2's 15,525.8 um2 | 15,229.2 um2 | 68757f4, run 70 |
-| Utilization after the scan swap | 62% | 62.23% | 68757f4, run 70 (own check) |
-| Outline | 1.4:1, frozen die | die 403.812 x 289.440 um, core 399.492 x 285.120 um | 68757f4, run 70 |
-| Die area | at most 116,880 um2 | 116,879 um2 | 68757f4, run 70 |
-| Interface (ports, pins, pin order, outline) | release 1.2's | 0 changes (frozen class, from release 1.2's finished DEF) | 68757f4, run 70 |
-| SLVT share | at most 28% of cells | 3.43% (release 1.2: 12.10%) | 68757f4, run 70 (own check) |
-| Coverage (lines, branches) | 90% | 100%, 100% | 68757f4, run 70 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 68757f4, run 70 |
-| Global-route overflow before detailed routing | none | 0 on the global route that detailed routing starts from (the update after the global-route repair); the first full route ended 1 track over the adjusted capacity on 1 M3 edge, 0 edges short of free tracks; release 1.2: 0 | 68757f4, run 69 (flow log) |
-| Router DRC markers | none | 0 | 68757f4, run 70 (routing) |
-| Keep-out, M1 to M4 shapes and instances inside | none | 0 | 68757f4, run 70 (own check) |
-| Setup slack after routing, func, SS | at least +35 ps (release 1.3) | +45.4 ps (sign-off, estimate; release 1.2: +25.1); +43.6 ps (flow, estimate) | 68757f4, run 70 |
-| Hold slack after routing, FF | at least 0 | +7.5 ps (sign-off, estimate), at bank 1 row s1 d0's ce_in; +10.7 ps (flow, estimate); release 1.2: +13.8 | 68757f4, run 70 |
-| Slew at SS, every pin | at most 320 ps | worst 278.2 ps | 68757f4, run 70 |
-| Clock skew at the port registers | at most 42.7 ps | 20.2 ps (FF), 26.1 ps (SS) | 68757f4, run 70 |
-| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 50.9 to 79.2 ps, SS 74.1 to 120.6 ps, all inside (flow's extraction, estimate); first layout: FF 34.3 to 81.7 ps, 2 below | 68757f4, run 70 (clock report) |
-| SRAM chain wire off the wide rule | at most 1.0 um a pin (plan) | 2 of 102 nets over, worst 17.31 um against 3.00 um (not met, pending sram_chain_rule); release 1.2: 4 of 103 over | 68757f4, run 70 (own check) |
-| Static IR drop at SS, M9 straps fed along their length | at most 3% per rail, 18.9 mV at 0.63 V | VDD 1.82% (11.5 mV), VSS 1.57% (9.9 mV) (estimate) | 68757f4, run 70 |
-| Power, workload, SS | | 223.6 mW, 199.2 of it in the macros (estimate; release 1.2: 225.9) | 68757f4, run 70 |
-| Hold buffers on SRAM inputs / SRAM clock buffers | | 0 / 102 (release 1.2: 11 on 8 pins / 103) | 68757f4, run 70 (clock report) |
-| Scan shift at 250 MHz | passes | 16 chains of 1,267 to 1,298 flops, 20,578 flops, pass | 68757f4, run 70 (own check) |
-| Hand-off GDS is the signed-off GDS | same bytes | same bytes: hand-off and finished GDS both SHA-1 7a8cc46f, the GDS that run 72 read | 68757f4, run 73 |
-| DRC, LVS, equivalence, gate simulation | pass | pass | 68757f4, run 70 |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included), then the power breakdown and own checks passed | 68757f4, run 70 |
-| Release run | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 passed (lock, frozen and record 25 of 25 included), figures equal to run 70's | 68757f4, run 72 |
+| Sustained quotes per 1,000 cycles | at least 1,000 | 1,000 on the workload, and 1,000 with bursty queries and a full bucket in every bank (burst throughput part) | ad738d5, run 76 (bench) |
+| Quote port under a query burst | quote0_ready high while port 0 offers a quote in every cycle and 256 tier-0 queries come back to back (interface, Quote ports) | high in every cycle; the 256 queries taken in 1,020 cycles | ad738d5, run 76 (bench, query_flood run) |
+| Owed updates under a query flood | each owed read within 38 cycles of room or of the one before (interface, Top-of-book port) | all ten during the flood, 38 cycles apart at most | ad738d5, run 76 (bench, tob_stall run) |
+| Query to response, worst bank | at most 7 cycles | 7 in all four banks, on the RTL and on the synthesized and final netlists | ad738d5, run 76 (bench and gate simulation, latency test) |
+| Quote to top-of-book, worst tier | at most 9 cycles | 9 | ad738d5, run 76 (bench latency) |
+| Cells (synthesized) | planned 75,894 (the statement of work's estimate was 85,000), at most 170,000 | 77,978 at ENTRIES 8, 40 macros | ad738d5, run 76 |
+| Cells' power, workload, SS (sign-off total less macros) | at least 10% below release 1.2's 26.640 mW, so at most 23.976 mW | 24.502 mW, 8.0% lower (estimate; not met, pending cell_power_target); release 1.3: 24.356 mW | ad738d5, run 76 (power breakdown) |
+| Hold buffers in the finished layout | at most half of release 1.2's 4,257 | 1,415 | ad738d5, run 76 (power breakdown) |
+| Cell area (cell_area_um2) | below release 1.2's 15,525.8 um2 | 15,359.4 um2 | ad738d5, run 76 |
+| Utilization after the scan swap | 62% | 62.32% | e4281d0, run 77 (own check) |
+| Outline | 1.4:1, frozen die | die 403.812 x 289.440 um, core 399.492 x 285.120 um | ad738d5, run 76 |
+| Die area | at most 116,880 um2 | 116,879 um2 | ad738d5, run 76 |
+| Interface (ports, pins, pin order, outline) | release 1.2's | 0 changes (frozen class, from release 1.2's finished DEF) | ad738d5, run 76 |
+| SLVT share | at most 28% of cells | 3.69% | e4281d0, run 77 (own check) |
+| Coverage (lines, branches) | 90% | 100%, 100% | ad738d5, run 76 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | ad738d5, run 76 |
+| Global-route overflow before detailed routing | none | 4 tracks over the adjusted capacity on 4 gcell edges of the global route that detailed routing starts from, all with free tracks (not met, pending grt_overflow); release 1.3: 0 | 1f22b2a, run 75 (flow log) |
+| Router DRC markers | none | 0 | ad738d5, run 76 (routing) |
+| Keep-out, M1 to M4 shapes and instances inside | none | 0 | e4281d0, run 77 (own check) |
+| Setup slack after routing, func, SS | at least +35 ps (release 1.3) | +39.0 ps (sign-off, estimate), from an SRAM read to bank 0's merge; +44.4 ps (flow, estimate) | ad738d5, run 76 |
+| Hold slack after routing, FF | at least 0 | +10.4 ps (sign-off, estimate), on a scan link in port queue 0; +10.8 ps (flow, estimate) | ad738d5, run 76 |
+| Slew at SS, every pin | at most 320 ps | worst 288.7 ps | ad738d5, run 76 |
+| Clock skew at the port registers | at most 42.7 ps | 16.7 ps (FF), 17.6 ps (SS) | ad738d5, run 76 |
+| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 57.5 to 78.5 ps, SS 94.5 to 119.6 ps, all inside (flow's extraction, estimate) | e4281d0, run 77 (clock report) |
+| SRAM chain wire off the wide rule | at most 1.0 um a pin (plan) | 13 of 102 nets over, worst 8.84 um against 3.00 um (not met, pending sram_chain_rule); release 1.3: 2 of 102 | e4281d0, run 77 (own check) |
+| Static IR drop at SS, M9 straps fed along their length | at most 3% per rail, 18.9 mV at 0.63 V | VDD 1.76% (11.1 mV), VSS 1.50% (9.5 mV) (estimate) | ad738d5, run 76 |
+| Power, workload, SS | | 223.8 mW, 199.3 of it in the macros (estimate; release 1.3: 223.6) | ad738d5, run 76 |
+| Hold buffers on SRAM inputs / SRAM clock buffers | | 0 / 102 | e4281d0, run 77 (clock report) |
+| Scan shift at 250 MHz | passes | 16 chains of 1,270 to 1,302 flops, 20,582 flops, pass | e4281d0, run 77 (own check) |
+| DRC, LVS, equivalence, gate simulation | pass | pass | ad738d5, run 76 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included), then the latency figures and the power breakdown passed; own checks passed in run 77 | ad738d5, run 76 |
+| Release run | SIGNOFF PASS at the release bars | not yet run on release 1.4 (release 1.3: SIGNOFF PASS, 30 passed, run 72) | |
+| Hand-off GDS is the signed-off GDS | same bytes | not yet run on release 1.4 | |
 
 Runs and their records are in [runs/](runs/runs.rst).
 
