@@ -17,9 +17,11 @@ outline, ports, pins and pin order have not changed since: the sign-offs of rele
 (run 64) and release 1.4 (run 76) found 0 changes in each against release 1.2's finished
 layout, and ``make pin-table`` on release 1.3's finished DEF (run 63) writes the same pins as
 doc/pins.rst holds from run 30 (not rerun on release 1.4's).
-Release 1.3's figures below name runs 63 to 67, on clones of commits 1bb960c and 60bb263. Runs
-69 to 73, the release pipeline again on a clean clone of the release commit 68757f4, built the
-same routed and finished databases and gave the same sign-off figures, clock report and views.
+Release 1.4's figures below name runs 75 to 78, on one layout built from commits 1f22b2a,
+ad738d5 and e4281d0, whose flow inputs are the same. Release 1.3's name runs 63 to 67, on
+clones of commits 1bb960c and 60bb263; runs 69 to 73, the release pipeline again on a clean
+clone of the release commit 68757f4, built the same routed and finished databases and gave
+the same sign-off figures, clock report and views.
 
 Outline
 ~~~~~~~
@@ -339,27 +341,27 @@ uncertainties, case analysis, loads, drivers, derates and exceptions. Each input
 budget plus the reference register's arrival (late for -max, early for -min), and each output
 delay the budget less it, both counted from the clock edge at the input of the clk driver.
 Case analysis on scan_en moves the tree's arrivals, so shift mode has a reference register of
-its own. On release 1.3's layout (commit 1bb960c, run 67) the files give:
+its own. On release 1.4's layout (commit 1f22b2a, views of run 78) the files give:
 
 =====  ======  =========================================  ============  ===========  ==========
 Mode   Corner  Reference register                         Early (ps)    Late (ps)    Mean (ps)
 =====  ======  =========================================  ============  ===========  ==========
-func   SS      u_bank0.u_merge.merged[411]                274.981       324.002      299.491
-func   FF      u_bank0.u_merge.word[7][8]                 167.731       196.640      182.185
-shift  SS      u_bank2.u_scheduler.count[9]               273.365       324.585      298.969
-shift  FF      u_bank1.u_due.u_scan.word[31]              166.731       194.707      180.721
+func   SS      u_bank2.u_owed.owed[111]                   293.957       345.941      319.948
+func   FF      u_bank1.u_input_queue.g_entry[3].held[70]  180.212       209.424      194.817
+shift  SS      u_bank1.u_owed.u_scan.word[17]             292.704       343.884      318.293
+shift  FF      u_bank3.u_owed.u_scan.word[23]             179.580       207.035      193.309
 =====  ======  =========================================  ============  ===========  ==========
 
 =====  ======  =====================  ======================
 Mode   Corner  quote* inputs          quote*_ready outputs
                (-max / -min, ps)      (-max / -min, ps)
 =====  ======  =====================  ======================
-func   SS      665.002 / 274.981      16.998 / -274.981
-func   FF      537.640 / 167.731      144.360 / -167.731
+func   SS      686.941 / 293.957      -4.941 / -293.957
+func   FF      550.424 / 180.212      131.576 / -180.212
 =====  ======  =====================  ======================
 
 Every -max delay counts from the reference register's late arrival, so against the mean an
-output's -max delay is smaller by half that register's spread (24.5 ps at SS, 14.5 ps at FF).
+output's -max delay is smaller by half that register's spread (26.0 ps at SS, 14.6 ps at FF).
 The chip's paths from the block's outputs keep that much less of the budget, and its paths
 into the inputs gain the same. The -min delays count from the early arrival, so for hold too
 the inputs gain and the outputs lose: the block accepts inputs that change that much earlier
@@ -377,35 +379,38 @@ paths from the inputs and to the outputs, setup and hold, with that of the block
 constraints. ``make views`` fails where any of the four differs by more than 0.5 ps, and it was
 seen to fail on a copy of the func file at FF whose south -min input delay was raised by
 1 ps (input hold 10.991 against 10.455 ps, on run 16's layout). On run 30 no slack differed
-by more than 0.001 ps, and so on run 67 (release 1.3). The last column times the same hand-off files through the models in the load check
+by more than 0.001 ps, and so on run 67 (release 1.3) and run 78 (release 1.4). The last
+column times the same hand-off files through the models in the load check
 below, where the chip's clk driver and the models' tables add their own differences:
 
 =====  ======  ============  ===============  ===============  ==============
 Mode   Corner  Check         Block's SDC,     Hand-off SDC,    Hand-off SDC,
                              flat (ps)        flat (ps)        models (ps)
 =====  ======  ============  ===============  ===============  ==============
-func   SS      input setup   49.910           49.911           49.94
-func   SS      output setup  73.277           73.276           72.83
-func   SS      input hold    56.436           56.436           56.29
-func   SS      output hold   94.616           94.616           94.75
-func   FF      input setup   197.444          197.444          197.37
-func   FF      output setup  205.565          205.565          205.02
-func   FF      input hold    33.309           33.309           34.23
-func   FF      output hold   46.188           46.188           46.32
-shift  SS      input setup   1938.949         1938.949         808.48
-shift  SS      output setup  1974.789         1974.789         1974.13
-shift  SS      input hold    54.820           54.820           54.67
-shift  SS      output hold   112.006          112.006          96.37
-shift  FF      input setup   2151.325         2151.325         863.99
-shift  FF      output setup  2151.420         2151.420         2150.94
-shift  FF      input hold    32.309           32.309           33.23
-shift  FF      output hold   52.109           52.109           47.32
+func   SS      input setup   43.535           43.534           42.11
+func   SS      output setup  83.466           83.467           82.41
+func   SS      input hold    64.604           64.604           64.65
+func   SS      output hold   109.835          109.836          109.80
+func   FF      input setup   194.815          194.816          193.46
+func   FF      output setup  196.927          196.927          196.51
+func   FF      input hold    35.922           35.922           36.13
+func   FF      output hold   47.998           47.998           48.13
+shift  SS      input setup   1940.311         1940.311         969.46
+shift  SS      output setup  1977.832         1977.832         1977.86
+shift  SS      input hold    63.351           63.351           63.39
+shift  SS      output hold   111.089          111.089          111.05
+shift  FF      input setup   2141.615         2141.615         940.26
+shift  FF      output setup  2158.707         2158.707         2158.59
+shift  FF      input hold    35.290           35.290           35.50
+shift  FF      output hold   50.828           50.828           48.76
 =====  ======  ============  ===============  ===============  ==============
 
 The models are written in func mode, with scan_en held at 0, so shift mode timed through them
-still sees the functional paths. Its input setup through the models is therefore 1.1 to 1.3 ns
-below the flat figure, and its output hold is lower too. The table is from run 67, on release
-1.3's layout; run 30's figures on release 1.0's layout differed from these by up to 40 ps.
+still sees the functional paths. Its input setup through the models is therefore 1.0 to 1.2 ns
+below the flat figure, and its output hold up to 2.1 ps lower. The table is from run 78, on
+release 1.4's layout. Run 67's flat figures on release 1.3's layout differed from these by up
+to 16 ps and its shift-mode input setup through the models by up to 161 ps, and run 30's
+figures on release 1.0's layout differed from run 67's by up to 40 ps.
 
 Every figure on this page rests in part on the SRAMs' typical-only views and is an estimate.
 
@@ -416,7 +421,8 @@ top (``constance_qb_chip``) with one instance of the block, and the mode's const
 compares the pins of the LEF with the ports and pin groups of the Liberty, by name and
 direction, checks that every pin of the instance has its Liberty port, and runs
 ``report_checks`` at the inputs and the outputs. A warning, an error, "not found", a FAIL line
-or a session that stops early fails it. On run 67 (release 1.3) all four sessions passed, as on run 30, with 1,173 signal
+or a session that stops early fails it. On run 78 (release 1.4) all four sessions passed, as
+on runs 30 and 67, with 1,173 signal
 pins and the supplies VDD and VSS on both sides. ``make views-check-broken`` shows the check
 failing once on a fast Liberty without the pin group of ``quote0_data[69]`` and once on func
 constraints that also load ``quote9_ready``, a port the block does not have. The first case
@@ -426,22 +432,22 @@ from the bus declaration.
 The load check also reports, from each Liberty, how much hold the worst input asks beyond a
 zero input delay counted from the reference register's early arrival, as the hand-off files
 and the sign-off count it. The figure is the hold constraint at an ideal clock transition and
-the worst data transition, less that arrival. On run 67 (release 1.3) the worst input is
-``quote0_data[19]`` at FF and ``quote1_data[95]`` at SS:
+the worst data transition, less that arrival. On run 78 (release 1.4) the worst input is
+``quote1_data[71]`` at both corners:
 
 =====  ======  ===================  ===================  ===================
 Mode   Corner  Hold after the       Early arrival of     Beyond a zero
                clock pin (ps)       the reference (ps)   input delay (ps)
 =====  ======  ===================  ===================  ===================
-func   FF      136.77               167.731              -30.96
-shift  FF      136.77               166.731              -29.96
-func   SS      236.50               274.981              -38.48
-shift  SS      236.50               273.365              -36.87
+func   FF      149.55               180.212              -30.66
+shift  FF      149.55               179.580              -30.03
+func   SS      257.61               293.957              -36.35
+shift  SS      257.61               292.704              -35.09
 =====  ======  ===================  ===================  ===================
 
-A zero input delay therefore covers hold at every input, by at least 29.9 ps at FF before the
+A zero input delay therefore covers hold at every input, by at least 30.0 ps at FF before the
 8 ps hold uncertainty. Through the models, with the clk driver's transition, the worst input
-hold slack after that uncertainty is 34.23 ps in func mode at FF.
+hold slack after that uncertainty is 36.13 ps in func mode at FF.
 
 
 What was not checked
@@ -450,13 +456,13 @@ What was not checked
 * Every slack, power and drop figure rests on the SRAMs' typical-only views.
 * The spacing of the chip's feed points was tried only on the flow's load (record 018), not
   on the workload's.
-* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 141,905
-  markers in 16 rules that stock blocks also break are not judged (run 64).
-* Two SRAM clock chain nets keep 4.3 and 17.3 um of narrow or tapered wire beyond their
+* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 142,059
+  markers in 14 rules that stock blocks also break are not judged (run 76).
+* Thirteen SRAM clock chain nets keep 2.5 to 8.8 um of narrow or tapered wire beyond their
   pins, over the chain check's bound (plan, SRAM clock structure; pending list,
   sram_chain_rule).
 * The equivalence proofs hold scan_en at 0 and leave the scan outputs out. The scan chains
   are covered by the shift simulation of the final netlist.
 * No flat timing of the block inside a chip was run. Hold there can come out a few ps worse
-  than in the block alone, and the block keeps 7.5 ps of hold slack at FF (run 64; release
-  1.2: 13.8 ps).
+  than in the block alone, and the block keeps 10.4 ps of hold slack at FF (run 76; release
+  1.3: 7.5 ps).

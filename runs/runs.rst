@@ -175,3 +175,11 @@ run in the first clone, and run 73 its views, load check and hand-off GDS compar
 overflow of runs 51 to 62 is the first route's (1st), as records 022 and 023 took it; runs
 63, 68, 69 and 71 read 0 on the route that detailed routing starts from (read on run 69's
 log, whose databases equal theirs; record 023).
+Runs 74 to 78 are release 1.4's, the RTL with the query port mended (record 024): run 74
+``make test`` on the working tree of ad738d5, run 75 the flow of 1f22b2a in a scratch worktree,
+run 76 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of ad738d5 beside the locked
+limits (the same routed and finished databases as run 75; its own checks stopped at the chain
+check), run 77 ``make own-checks`` in that clone moved to e4281d0, and run 78 ``make ci``
+through ``.ci/run`` on a clean clone of a9350d4 with an empty HOME and a bare environment,
+which stopped at the chain check's failing case and was started again in the same clone at
+e4281d0. The overflow of runs 75 and 78 is the reading of record 012.

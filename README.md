@@ -134,10 +134,11 @@ The project needs the installed `signoff` command (the project's sign-off), the 
 implementation tools described in [tools/README.rst](tools/README.rst), the OpenROAD flow
 scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and Python 3.
 
-The test command, which CI runs through `.ci/run` (82 minutes with an empty HOME and a bare
-environment on a clean clone of the release commit 68757f4, run 71, while the release
-sign-off shared the machine; 28 minutes alone on release 1.2's commit 927b195, run 45), is
-below. The command is
+The test command, which CI runs through `.ci/run` (on release 1.4's layout: started on a clean
+clone of a9350d4 with an empty HOME and a bare environment, it stopped after 30 minutes at the
+chain check's failing case, and started again in the same clone at e4281d0 it passed in 29
+minutes, sharing the machine with the sign-off, run 78; 82 minutes on a clean clone of release
+1.3's commit 68757f4, run 71), is
 
     make ci
 
