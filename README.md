@@ -151,7 +151,9 @@ keep-out check, the chain check with its failing cases, the failing cases of the
 breakdown, the margin comparison and the scan-link listing, the check of router DRC markers
 and routed slack, the clock report's failing case, the equivalence proof of the final
 netlist, the hand-off views with their load check (and that check's failing case), and the
-layout picture. The chain ECO of release 1.2 no longer runs (`CHAIN_ECO=1` brings it back).
+layout picture. The chain ECO of release 1.2 (flow/sram_chain_eco.tcl) stays in the tree outside
+the build and CI; it last ran in release 1.2, commit 8eac71f, and `CHAIN_ECO=1` brings it back.
+Release 1.4 needs no ECO or metal change beyond the main flow's own routed repair.
 
 | Target | What it does |
 |---|---|
