@@ -182,7 +182,8 @@ Second review of the plan
        issues. Owed rows are taken 64 at a time, the owed bit clears when the update is
        queued, and sequence numbers are given at the queue, so each tier's stream has
        no gaps.
-     - +test=backlog and +test=tob_stall, with its owed reads under a query flood
+     - +test=backlog and +test=tob_stall, with its owed reads under a query flood and
+       against due evictions
 
 
 Changes since the reviews
