@@ -146,8 +146,20 @@ sram_clock_1_1 narrow, a net that is over the bound and named in the pending row
 layout, so the check said OPEN where the case wants FAIL. The case now takes sram_clock_0_1
 (e4281d0), and ``.ci/run`` was started again in the same clone at e4281d0.
 
+Release
+-------
+
+Run 79 is the release run, ``signoff run signoff/constance_qb.toml --release -j 8``, in run 76's
+clone moved to 9893f73, which commits run 76's runs/signoff.csv: SIGNOFF PASS, 30 classes
+passed, lock, frozen and record (26 of 26) among them, with run 76's figures. Run 80, in the
+same clone moved to e51a09e: ``make views``, ``make views-check``, ``make hand-off-gds`` and
+``make hand-off-gds-broken`` passed, and the hand-off GDS and the finished GDS are both SHA-1
+670c604c, the GDS that run 79 read. Run 81 is ``make ci`` through ``.ci/run`` on a clean clone
+of 4899239 with an empty HOME and a bare environment: passed in 51 minutes beside the release
+run, with the same finished layout.
+
 Not done
 --------
 
-Nothing was tried against the chain rule or the overflow on this layout. The release run and
-the hand-off GDS comparison were not run in this record's runs.
+Nothing was tried against the chain rule, the overflow or the cells' power on this layout.
+``make pin-table`` was not rerun; the frozen class shows 0 pin changes.

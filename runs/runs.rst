@@ -84,6 +84,9 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 76    sign-off (clone)    ad738d5   +39.0       0          +10.4      n/a         0         73,227       024_query_port.rst
 77    own checks, run 76  e4281d0   n/a         n/a        n/a        n/a         n/a       73,227       024_query_port.rst
 78    make ci (CI)        e4281d0   +44.4       0          +10.8      4 tracks    0         73,227       024_query_port.rst
+79    release of run 76   9893f73   +39.0       0          +10.4      n/a         0         73,227       024_query_port.rst
+80    views of run 76     e51a09e   n/a         n/a        n/a        n/a         n/a       73,227       024_query_port.rst
+81    make ci (CI)        4899239   +44.4       0          +10.8      4 tracks    0         73,227       024_query_port.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 15 to 22 carry the west input register. Run 15 ran on a working tree that was never
@@ -183,3 +186,6 @@ check), run 77 ``make own-checks`` in that clone moved to e4281d0, and run 78 ``
 through ``.ci/run`` on a clean clone of a9350d4 with an empty HOME and a bare environment,
 which stopped at the chain check's failing case and was started again in the same clone at
 e4281d0. The overflow of runs 75 and 78 is the reading of record 012.
+Run 79 is the release run in run 76's clone moved to 9893f73, run 80 its views, load check and
+hand-off GDS comparison in the clone moved to e51a09e, and run 81 ``make ci`` through
+``.ci/run`` on a clean clone of 4899239 with an empty HOME and a bare environment.

@@ -15,7 +15,7 @@ and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ## Status
 
-**Release 1.4 is the layout of commit 1f22b2a, signed off by run 76.** It mends the query
+**Release 1.4 is commit 9893f73, whose layout is that of commit 1f22b2a.** It mends the query
 port's flow control and lays the mended RTL out anew in release 1.3's floorplan, with the same
 macro places, pins, power grid, outline and die. Three testbench cases written from the
 interface failed on release 1.3's RTL, and now pass: a burst of 256 tier-0 queries against a
@@ -38,7 +38,14 @@ same clone moved to e4281d0 `make own-checks` passed (run 77). The flow gave the
 finished databases of the scratch flow of 1f22b2a (run 75) byte for byte (5_route SHA-1
 97822cab, 6_final.def 44f1e59b). The commits after ad738d5 change the testbench (one more
 part, owed reads against due evictions), the pending list, the chain check's failing case,
-docs and records; no input of the flow.
+docs and records; no input of the flow. In the same clone moved to 9893f73, the release run,
+`signoff run signoff/constance_qb.toml --release`, ended in **SIGNOFF PASS** with 30 classes
+passed, lock, frozen and record (26 of 26) among them, with run 76's figures (run 79), and in
+the clone moved to e51a09e `make views`, `make views-check`, `make hand-off-gds` and `make
+hand-off-gds-broken` passed (run 80): the hand-off GDS and the finished GDS are both SHA-1
+670c604c, the GDS that run 79 read. `make ci` through `.ci/run` passed in 51 minutes on a clean
+clone of 4899239 with an empty HOME, beside the release run (run 81). The commits after
+9893f73 change docs and records only.
 
 Against release 1.3 (run 70), on the sign-off's own figures: setup at SS is +39.0 ps (release
 1.3: +45.4), hold at FF +10.4 ps (+7.5), the cells' power 24.502 mW (24.356), which is 8.0%
@@ -123,8 +130,8 @@ Open items. Which kind each is:
 | Scan shift at 250 MHz | passes | 16 chains of 1,270 to 1,302 flops, 20,582 flops, pass | e4281d0, run 77 (own check) |
 | DRC, LVS, equivalence, gate simulation | pass | pass | ad738d5, run 76 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included), then the latency figures and the power breakdown passed; own checks passed in run 77 | ad738d5, run 76 |
-| Release run | SIGNOFF PASS at the release bars | not yet run on release 1.4 (release 1.3: SIGNOFF PASS, 30 passed, run 72) | |
-| Hand-off GDS is the signed-off GDS | same bytes | not yet run on release 1.4 | |
+| Release run | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 passed (lock, frozen and record 26 of 26 included), figures equal to run 76's | 9893f73, run 79 |
+| Hand-off GDS is the signed-off GDS | same bytes | same bytes: hand-off and finished GDS both SHA-1 670c604c, the GDS that run 79 read | e51a09e, run 80 |
 
 Runs and their records are in [runs/](runs/runs.rst).
 
@@ -134,11 +141,10 @@ The project needs the installed `signoff` command (the project's sign-off), the 
 implementation tools described in [tools/README.rst](tools/README.rst), the OpenROAD flow
 scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD and Python 3.
 
-The test command, which CI runs through `.ci/run` (on release 1.4's layout: started on a clean
-clone of a9350d4 with an empty HOME and a bare environment, it stopped after 30 minutes at the
-chain check's failing case, and started again in the same clone at e4281d0 it passed in 29
-minutes, sharing the machine with the sign-off, run 78; 82 minutes on a clean clone of release
-1.3's commit 68757f4, run 71), is
+The test command, which CI runs through `.ci/run` (51 minutes with an empty HOME and a bare
+environment on a clean clone of 4899239, release 1.4's layout, while the release sign-off shared
+the machine, run 81; run 78 before it stopped at the chain check's failing case, mended in
+e4281d0), is
 
     make ci
 
