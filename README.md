@@ -5,7 +5,7 @@ the eight best dealer quotes for each of 256 instruments, both sides and four si
 takes quotes on four 96-bit west ports, answers a 16-bit query with the whole sorted row
 exactly 7 cycles later and sends a top-of-book update east whenever a row's best quote
 changes. Quotes leave the book when they expire, through a timing wheel in each bank. The
-block is flat, in ASAP7, with one clock at 1171.875 MHz (853.333 ps), about 76,000 cells
+block is flat, in ASAP7, with one clock at 1171.875 MHz (853.333 ps), about 78,000 cells
 and 40 SRAM macros. The specification is the plan ([doc/plan.rst](doc/plan.rst)), and
 everything seen at the ports and registers is in the interface specification
 ([doc/interface.rst](doc/interface.rst)). Chip integration takes the block from its views
