@@ -116,6 +116,7 @@ module qb_bank_scheduler (
   logic        owed_late;
   logic [2:0]  in_flight;
   logic        owed_room;
+  logic [1:0]  pass_age;
 
   logic        pick_query;
   logic        pick_quote;
@@ -329,16 +330,31 @@ module qb_bank_scheduler (
 
   assign starved = head_wait[3];
 
-  // Queries hold off while a quote has been passed over, until the input queue has drained,
-  // so that a query burst on this tier gives the inserts every frame they need. A late owed
-  // read with room for its update holds them off too, since it ranks below a query, but
-  // not while evictions are due, because it waits for them.
+  // Frames since the last one that passed over a waiting quote, up to 3
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      pass_age <= 2'd3;
+    end else if (decide) begin
+      if (quote_here && !pick_quote) begin
+        pass_age <= 2'd0;
+      end else if (pass_age != 2'd3) begin
+        pass_age <= pass_age + 2'd1;
+      end
+    end
+  end
+
+  // Queries hold off once two frames within four have gone to other work while a quote
+  // waited, until the input queue has drained. Queries spread over the tiers reach a bank
+  // at most once in four frames, and the inserts absorb those frames by themselves, while a
+  // query burst on this tier passes over the waiting quotes in every frame. A late owed read
+  // with room for its update holds queries off too, since it ranks below a query, but not
+  // while evictions are due, because it waits for them.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       behind <= 1'b0;
       owed_due <= 1'b0;
     end else begin
-      if (decide && quote_here && !pick_quote) begin
+      if (decide && quote_here && !pick_quote && pass_age != 2'd3) begin
         behind <= 1'b1;
       end else if (!head_valid) begin
         behind <= 1'b0;
