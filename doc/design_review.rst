@@ -50,11 +50,13 @@ First review of the plan
      - Queries to tier 0 every 2 or 4 cycles take bank 0's read slots. Its input queue
        fills, and head-of-line blocking in the port queues stops all four quote ports.
      - serious
-     - query_ready also falls while any bank is behind, from a frame in which a quote
-       waited in it until its input queue is empty, and the throughput guarantee is
-       stated per tier (one query every 16 cycles on average over a tick interval).
-     - +test=query_flood, with its query burst at a quote per cycle, and +test=urgency,
-       with its bursty throughput intervals
+     - query_ready also falls while any bank is behind, from the second of two frames
+       within four in which a quote waited in it and the bank did other work, until its
+       input queue is empty, and the throughput guarantee is stated per tier (one query
+       every 16 cycles on average over a tick interval).
+     - +test=query_flood, with its query burst at a quote per cycle and its query rate
+       against quotes on random tiers, and +test=urgency, with its bursty throughput
+       intervals
    * - 5
      - Evictions become urgent when the evictions left equal the frames left, but queries
        taken in the last cycles still take read slots, so two rows are still due at the

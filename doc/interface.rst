@@ -373,11 +373,14 @@ sends the update.
 query_ready is low in each of these cases:
 
 * in the cycle after every query transfer, so at most one query is taken every two cycles
-* while any bank is behind, which it is after a frame in which a quote of its tier waited
-  in the bank and the bank did other work (a query, an eviction, an owed read, or the
-  bucket read that an insert must wait for). With edge F starting that frame and edge G
-  starting the frame in which the bank takes the last quote waiting in it, query_ready is
-  low from cycle F+1 to cycle G+1
+* while any bank is behind. A frame passes over a quote when a quote of the bank's tier
+  waits in the bank and the bank does other work in that frame (a query, an eviction, an
+  owed read, or the bucket read that an insert must wait for). The bank is behind after a
+  frame that passes over a quote when an earlier one started at most three frames (six
+  cycles) before it. With edge F starting that second frame and edge G starting the frame
+  in which the bank takes the last quote waiting in it, query_ready is low from cycle F+1
+  to cycle G+1. Frames that pass over a quote four or more frames apart, as queries
+  spread over the tiers do, leave query_ready high
 * while any bank has a late owed read, which it has after an owed row has waited 16 frames
   with room in the bank's update queue. With edge F starting the 16th such frame, or the
   first frame after it with no eviction due, and edge G starting the frame of the owed
@@ -397,9 +400,16 @@ at edge n+3 or n+4, whichever is odd. A query transferred in cycle m takes the f
 starts at edge m+2 or m+3, whichever is odd. For example, a quote and a query for one
 tier transferred together in an even cycle n, with the block otherwise idle, both want
 the frame that starts at edge n+3. The query takes it, the quote takes the next one, and
-query_ready is low in cycle n+1 and in cycles n+4 to n+6.
+query_ready is low only in cycle n+1. If a second query for that tier is transferred in
+cycle n+2, it takes the frame at edge n+5 and passes over the quote a second time, the
+quote takes the frame at edge n+7, and query_ready is low in cycles n+1, n+3 and n+6 to
+n+8.
 
 At other times query_ready is high, so with no traffic and no evictions it never falls.
+Under the rated quote load of Quote ports, with a full bucket due in every bank at every
+tick, queries offered at one every 16 cycles per tier are taken as they come, and at most
+a few wait at a tick behind a momentary stop, so none pile up from one tick interval to
+the next.
 
 
 Top-of-book port

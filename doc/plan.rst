@@ -270,11 +270,21 @@ queries of a tier may come as one burst, and a bank whose every frame went to qu
 would fall behind its inserts, which need one frame in two. A full input queue is too
 late a sign for the query port, because the query path reacts three frames later and a
 port whose head waits for a bank holds back its quotes for the other tiers. A bank is
-therefore behind as soon as a frame goes to other work while a quote waits in it, and
-stays behind until its input queue is empty. While any bank is behind the query port
-stops. A bank under a query burst then splits its frames between the queries and the
-inserts that arrive, its queue never fills, and no port waits for it. The inserts of
-every tier keep flowing, and the queries pay.
+therefore behind as soon as a second frame within four goes to other work while a quote
+waits in it, and stays behind until its input queue is empty. While any bank is behind
+the query port stops. A bank under a query burst passes over its waiting quotes in
+consecutive frames, so it splits its frames between the queries and the inserts that
+arrive, its queue never fills, and no port waits for it. The inserts of every tier keep
+flowing, and the queries pay.
+
+Queries spread over the tiers reach a bank at most once in four frames, even when the
+query port catches up at its full rate of one query every two cycles, and a single frame
+taken from the inserts is made up by the bank on its own, since the inserts need only one
+frame in two. Stopping the port for such a frame, until the queue had drained, would stop
+every tier's queries for as long as one bank's queue took to empty. With one quote per
+cycle on random tiers the queues seldom stand empty, and the four banks' stops would
+leave the port short of the guaranteed queries. Frames that pass over a quote four or
+more frames apart therefore leave the port running.
 
 
 Eviction deadline
@@ -311,8 +321,9 @@ Starved inserts and owed reads
 ------------------------------
 
 Queries always win the read slot, and the query port can send one query per frame to
-one tier. A quote that waits for a frame makes its bank behind (``behind``, see Bank load
-per tick interval), which stops the query port until the bank's input queue is empty.
+one tier. Two frames within four that pass over a waiting quote make its bank behind
+(``behind``, see Bank load per tick interval), which stops the query port until the bank's
+input queue is empty.
 When the head quote has still waited INSERT_WAIT = 8 frames, as it can behind urgent
 evictions, the bank raises ``starved``, and query_ready stays low until that quote
 issues. The queries already accepted still take their frames first.
@@ -1312,9 +1323,9 @@ returning credit opened it again. Under a query flood on one tier, the owed read
 tier waited for as long as the flood lasted. With bursty queries and a full bucket due in
 every bank at each tick, late owed reads took frames from the evictions, and the urgent
 evictions that were left then took the inserts' frames. The crossbar's full-queue signal
-is gone. Each bank now raises ``behind`` and ``owed_due`` (Bank load per tick interval,
-Starved inserts and owed reads), the query port stops while either is high, and a late
-owed read waits for due evictions. Query latency, the quote's update latency, the urgency
+is gone. Each bank now raises ``behind`` when two frames within four pass over a waiting
+quote, and ``owed_due`` (Bank load per tick interval, Starved inserts and owed reads), the
+query port stops while either is high, and a late owed read waits for due evictions. Query latency, the quote's update latency, the urgency
 and starved rules and the port widths stay as they were.
 
 **Outputs reset.** resp_tag, resp_row, tob_data and reg_rdata came from registers that

@@ -14,7 +14,7 @@ gds = "build/flow/results/asap7/constance_qb/base/6_final.gds"
 [frozen]
 start = "signoff/interface_1_2.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is a new layout of the RTL with the query port's flow control mended, inside release 1.2's interface"
+reason = "release 1.5 is a new layout of the RTL with the query port's stop rule mended, inside release 1.2's interface"
 
 [[mode]]
 name = "func"
