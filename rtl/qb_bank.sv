@@ -57,6 +57,7 @@ module qb_bank #(
   logic         evict_valid;
   logic [8:0]   evict_row;
   logic         due_any;
+  logic [3:0]   due_groups;
   logic         evict_issue;
   logic         owed_valid;
   logic [8:0]   owed_row;
@@ -145,6 +146,7 @@ module qb_bank #(
     .evict_valid         (evict_valid),
     .evict_row           (evict_row),
     .due_any             (due_any),
+    .due_groups          (due_groups),
     .evict_issue         (evict_issue),
     .owed_valid          (owed_valid),
     .owed_row            (owed_row),
@@ -281,7 +283,8 @@ module qb_bank #(
     .evict_issue  (evict_issue),
     .evict_valid  (evict_valid),
     .evict_row    (evict_row),
-    .any          (due_any)
+    .any          (due_any),
+    .groups       (due_groups)
   );
 
   // Top-of-book update at the write-back edge

@@ -11,7 +11,8 @@ module qb_bank_due (
   input  logic         evict_issue,
   output logic         evict_valid,
   output logic [8:0]   evict_row,
-  output logic         any
+  output logic         any,
+  output logic [3:0]   groups
 );
 
   logic [511:0] due;
@@ -70,5 +71,13 @@ module qb_bank_due (
     .candidate_row   (evict_row),
     .any             (any)
   );
+
+  // Groups of 64 rows that still hold a due row, the scan's working word included
+  always_comb begin
+    groups = 4'(evict_valid);
+    for (int group = 0; group < 8; group++) begin
+      groups = groups + 4'(|due[64 * group +: 64]);
+    end
+  end
 
 endmodule

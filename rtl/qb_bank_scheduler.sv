@@ -25,6 +25,7 @@ module qb_bank_scheduler (
   input  logic        evict_valid,
   input  logic [8:0]  evict_row,
   input  logic        due_any,
+  input  logic [3:0]  due_groups,
   output logic        evict_issue,
 
   input  logic        owed_valid,
@@ -117,6 +118,11 @@ module qb_bank_scheduler (
   logic [2:0]  in_flight;
   logic        owed_room;
   logic [1:0]  pass_age;
+  logic [11:0] frames_left;
+  logic [11:0] share_two;
+  logic [11:0] share_three;
+  logic [1:0]  urgent_share;
+  logic [1:0]  share_turn;
 
   logic        pick_query;
   logic        pick_quote;
@@ -224,6 +230,36 @@ module qb_bank_scheduler (
     end
   end
 
+  // An urgent bank shares its frames with the inserts while the rows still due fit into the
+  // frames left with a margin: every third frame goes to the evictions first while they fit
+  // three times, every other frame while they fit twice. Every due row is in the due register
+  // then, and each group of 64 holds at most 64 evictions.
+  assign frames_left = 12'd2048 - {1'b0, frames_since_tick};
+  assign share_two = {1'b0, due_groups, 7'd0} + 12'd8;
+  assign share_three = {1'b0, due_groups, 7'd0} + {2'b00, due_groups, 6'd0} + 12'd8;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      urgent_share <= 2'd0;
+    end else if (bucket_waiting || s0_wheel_bucket || s1_wheel_bucket) begin
+      urgent_share <= 2'd0;
+    end else if (share_three <= frames_left) begin
+      urgent_share <= 2'd2;
+    end else if (share_two <= frames_left) begin
+      urgent_share <= 2'd1;
+    end else begin
+      urgent_share <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      share_turn <= 2'd0;
+    end else if (decide) begin
+      share_turn <= (share_turn == urgent_share) ? 2'd0 : share_turn + 2'd1;
+    end
+  end
+
   // Query taken now or held one cycle for the next frame
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -263,7 +299,7 @@ module qb_bank_scheduler (
     pick_owed = 1'b0;
     if (query_here) begin
       pick_query = 1'b1;
-    end else if (urgent && evict_valid) begin
+    end else if (urgent && evict_valid && share_turn == 2'd0) begin
       pick_evict = 1'b1;
     end else if (owed_late && owed_valid && owed_room && !evict_valid) begin
       // due evictions first, since they must be done before the next count change
