@@ -1234,6 +1234,13 @@ SDFHx1 on the same terms and where the hold at its inputs stays at 6 ps. Flops, 
 the clock tree stay on LVT. A slow RVT edge on a long wire read 37 ps later at the sign-off
 than on the flow's extraction in trial 4, which is why the edge is bounded as well.
 
+The takeback's timing does not see the wire of a net that a removal joins until the net is
+routed again, so a hold buffer that also drove a long net can leave a weak driver on it. On
+the first layout of release 1.5's RTL an INVx1 was left on both wheel macros' write data of bank 3, 477 ps at
+SS against the limit of 320 ps. The routed ECO therefore reads the slew once more on its
+final extraction and, where any pin is within 10 ps of its limit, repairs the slew and routes
+the touched nets again.
+
 
 Reference model and directed cases
 ----------------------------------

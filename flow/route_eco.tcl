@@ -184,3 +184,48 @@ eco_extract 5_2_route_eco
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
+
+# The takeback's timing does not see a joined net's wire until it is routed again, so a hold
+# buffer that also drove a long net can leave a weak driver on it (an INVx1 on both wheel
+# macros' write data read 477 ps here and 468 ps at the sign-off). Slew is therefore repaired
+# once more on the new extraction, and only the nets that this touches are routed again.
+set eco_slew [sta::max_slew_check_slack]
+utl::info FLW 979 "ECO: slew slack [format %.2f $eco_slew] ps on the routed ECO."
+if { $eco_slew < 10 } {
+  set eco_before [eco_snapshot $eco_block]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -verbose
+  set eco_locked {}
+  foreach inst [$eco_block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $eco_before $name] } { continue }
+    set loc [$inst getLocation]
+    set now [list [eco_footprint $inst] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+    if { $now eq [dict get $eco_before $name] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend eco_locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $eco_locked { $inst setPlacementStatus PLACED }
+  set eco_nets [dict create]
+  foreach inst [$eco_block getInsts] {
+    set name [$inst getName]
+    set loc [$inst getLocation]
+    set now [list [eco_footprint $inst] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+    if { [dict exists $eco_before $name] && $now eq [dict get $eco_before $name] } { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } { dict set eco_nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $eco_nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+  }
+  utl::info FLW 980 "ECO: [dict size $eco_nets] nets routed again for slew."
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  eco_extract 5_2_route_slew
+  utl::info FLW 979 "ECO: slew slack [format %.2f [sta::max_slew_check_slack]] ps after the slew repair."
+}
