@@ -63,8 +63,11 @@ First review of the plan
        next tick.
      - serious
      - The urgency margin counts the three queries already taken. The second review
-       replaced the rule by the fixed threshold URGENT_FRAME = 1,528.
-     - +test=urgency
+       replaced the rule by the fixed threshold URGENT_FRAME = 1,528. An urgent bank with
+       few rows still due gives the evictions only every second or third frame, bounded
+       by the groups of 64 rows still due against the frames left.
+     - +test=urgency, and +test=query_flood with its query rate against quotes on random
+       tiers
    * - 6
      - In the frame after a tick an insert and the bucket read both need the single-port
        wheel macro. One of them is lost, leaving an entry that is never evicted or a

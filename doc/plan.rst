@@ -295,7 +295,8 @@ bucket's rows pile onto the due register. Evictions rank below inserts, so under
 steady insert load they wait. A bank therefore becomes urgent when it has evictions
 outstanding (a non-empty due register or a pending bucket read) and at least
 URGENT_FRAME frames have passed since its count last changed. While any bank is urgent
-query_ready is low and urgent work goes ahead of inserts.
+query_ready is low and urgent work goes ahead of inserts, in every frame or, with few rows
+still due, in every second or third frame (below).
 
 URGENT_FRAME = 2,048 - 512 - 1 - 3 - 4 = 1,528. Of the 2,048 frames, 512 bound the
 evictions the due register can hold, 1 is the bucket read, 3 are the queries that can
@@ -311,6 +312,20 @@ since the bucket read needs a frame without an insert. At frame 1,528 the bank b
 urgent. The three queries in flight take three frames, and the bucket read and 512
 evictions take 513 more, so the bank is done at frame 2,044, four frames before the
 earliest next count change.
+
+An urgent bank with few rows still due would need only a small part of the frames left,
+yet taking every frame for them stops its inserts, and with quotes on random tiers a bank
+that drew more than its share reaches frame 1,528 with some dozens due. Its input queue then
+fills within a few frames, and the port queues whose head waits for it fill behind it. So
+once the bucket read is done, the bank counts its groups of 64 rows that still hold a due
+row (G, the scan's working word included, at most 64 evictions each) and compares them with
+the frames left before frame 2,048. While 192 G + 8 frames are left, urgent evictions go
+ahead of the inserts in every third frame, while 128 G + 8 are left in every other frame,
+and otherwise in every frame as before. The evictions also take every frame that no insert
+wants, so they finish sooner than these bounds, and the 8 frames cover the queries still in
+flight and the turn that a switch of share can skip. For example, 40 rows due in one group
+at frame 1,528 take at most 120 frames at one frame in three, and the bank still inserts in
+two frames of every three.
 
 Urgency needs outstanding work, so between ticks far apart, or with an empty bucket, the
 query port never stops for it. A count change that finds evictions outstanding is counted
