@@ -14,11 +14,11 @@ the east, and the time base, register bus, scan access, clk and rst_n come in fr
 south. The north edge has no pins. Coordinates are in um from the die's lower-left corner.
 Every figure in this section and the next is from run 30, the layout of commit 9361852. The
 outline, ports, pins and pin order have not changed since: the sign-offs of release 1.3
-(run 64) and release 1.4 (run 76) found 0 changes in each against release 1.2's finished
+(run 64), release 1.4 (run 76) and release 1.5 (run 88) found 0 changes in each against release 1.2's finished
 layout, and ``make pin-table`` on release 1.3's finished DEF (run 63) writes the same pins as
-doc/pins.rst holds from run 30 (not rerun on release 1.4's).
-Release 1.4's figures below name runs 75 to 78, on one layout built from commits 1f22b2a,
-ad738d5 and e4281d0, whose flow inputs are the same. Release 1.3's name runs 63 to 67, on
+doc/pins.rst holds from run 30 (not rerun on the layouts of releases 1.4 and 1.5).
+Release 1.5's figures below name runs 88 to 92, on one layout built from commits 6a0f7fe,
+a1e490a and f04dd02, whose flow inputs are the same. Release 1.4's name runs 75 to 78. Release 1.3's name runs 63 to 67, on
 clones of commits 1bb960c and 60bb263; runs 69 to 73, the release pipeline again on a clean
 clone of the release commit 68757f4, built the same routed and finished databases and gave
 the same sign-off figures, clock report and views.
@@ -75,7 +75,7 @@ cells and of all M1 to M4 shapes. It holds a hard placement blockage and routing
 on M1 to M4, and no standard-cell row crosses it, so no rail, tap or fill cell lands
 there. The buses and the power grid's straps pass over it on M5 and above. On run 30's
 layout the keep-out check found no M1 to M4 shape and no instance inside the monitor area,
-and so it did on release 1.3's (run 65) and release 1.4's (run 77).
+and so it did on release 1.3's (run 65), release 1.4's (run 77) and release 1.5's (run 89).
 
 
 Power
@@ -117,6 +117,7 @@ sign-off of release 1.1, is the first to do so:
 ======================================  ======  ==========  ===============  ===============
 Run                                     Corner  Power (mW)  VDD drop         VSS drop
 ======================================  ======  ==========  ===============  ===============
+run 90, release run of release 1.5      SS      223.7       1.64% (10.4 mV)  1.31% (8.3 mV)
 run 76, sign-off of release 1.4         SS      223.8       1.76% (11.1 mV)  1.50% (9.5 mV)
 run 64, sign-off of release 1.3         SS      223.6       1.82% (11.5 mV)  1.57% (9.9 mV)
 run 56, release 1.3's first layout      SS      223.5       1.80% (11.3 mV)  1.54% (9.7 mV)
@@ -127,8 +128,10 @@ trial at SS on release 1.0's layout     SS      226.3       1.58% (10.0 mV)  1.5
 run 30, the flow's final report         SS      232         2.73% (17.2 mV)  2.93% (18.4 mV)
 ======================================  ======  ==========  ===============  ===============
 
-Run 76 is on the layout of commit 1f22b2a (release 1.4, the RTL with the query port mended,
-laid out anew). In run 76 the macros drew 199.3 mW of the total and the cells 24.5 mW, and the
+Run 90 is on the layout of commit 6a0f7fe (release 1.5). The macros drew 199.3 mW of the total
+and the cells 24.5 mW, and the worst points lie at (335.88, 287.01) um on VDD, at an SRAM clock
+buffer by the north core edge, and at (160.81, 286.74) um on VSS, at another. Run 76 is on the
+layout of commit 1f22b2a (release 1.4, the RTL with the query port mended, laid out anew). In run 76 the macros drew 199.3 mW of the total and the cells 24.5 mW, and the
 worst points lie at (335.9, 287.0) um on VDD, at an SRAM clock buffer by the north core edge,
 and at (336.1, 286.7) um on VSS beside it. Run 64 is on the layout of commit 1bb960c (release
 1.3, a new layout of the same netlist), run
@@ -180,17 +183,17 @@ apart 33.9 mV.
 ===========================  ========================================================
 Item                         Requirement at SS, 0.63 V
 ===========================  ========================================================
-current                      223.8 mW, about 355 mA on each rail (run 76,
+current                      223.7 mW, about 355 mA on each rail (run 90,
                              estimate), about 20 mA for each M9 strap
 feed points                  on every one of the 18 VDD and 19 VSS M9 straps, at most
                              about 43 um apart along each
-drop left outside the block  7.8 mV (1.24 points) on VDD and 9.4 mV (1.50 points) on
-                             VSS, of the 18.9 mV limit (run 76)
+drop left outside the block  8.5 mV (1.36 points) on VDD and 10.6 mV (1.69 points) on
+                             VSS, of the 18.9 mV limit (run 90)
 ===========================  ========================================================
 
 The drop left outside the block covers the chip's grid up to the feed points and the drop
-along the straps between them, about 2.4 mV at a 43 um spacing, so about 7.0 mV remains
-for the chip's grid itself on VSS and about 5.4 mV on VDD. These shares rest on run 76 and,
+along the straps between them, about 2.4 mV at a 43 um spacing, so about 8.2 mV remains
+for the chip's grid itself on VSS and about 6.1 mV on VDD. These shares rest on run 90 and,
 for the spacing, on the flow's load, and are estimates. The chip's drop at the feed points adds to the block's own one for one.
 
 
@@ -216,23 +219,23 @@ answers during the clear, so ``STATUS.clear_done`` can be polled.
 Clock
 ~~~~~
 
-One tree of 1,445 buffers (233 BUFx4f, 371 BUFx6f and 841 BUFx12f) runs from clk to the
-20,584 register clock pins, with 125 clock gates on the register groups, and the SRAM clock
-chains add 102 BUFx12f (run 76's power breakdown). The figures below are the clock report on
-the layout of release 1.4 (commit 1f22b2a, run 77) in func mode, with clk driven as the
-constraints drive it. The report gives the registers' mean arrival, their spread
-and the SRAM lead on the flow's own extraction, and those figures are used here. It gives
-the earliest and latest arrivals on placement estimates only.
+One tree of 1,373 buffers runs from clk to the 20,608 register clock pins, with 125 clock
+gates on the register groups, and the SRAM clock chains add 82 buffers (run 88's power
+breakdown). The figures below are the clock report on the layout of release 1.5 (commit
+6a0f7fe, run 89) in func mode, with clk driven as the constraints drive it. The report gives
+the registers' mean arrival, their spread and the SRAM lead on the flow's own extraction, and
+those figures are used here. It gives the earliest and latest arrivals on placement estimates
+only.
 
 ===================================  ==============  ==============  ===========================
 Figure (ps)                          FF              SS              Source
 ===================================  ==============  ==============  ===========================
-registers' mean clock arrival        194.9           320.0           run 77, extracted
-spread of the register arrivals      31.4            45.0            run 77, extracted
-earliest to latest register arrival  186.0 to 206.1  311.7 to 332.1  run 77, placement estimate
-SRAM clock lead, mean over the 40    67.2            108.5           run 77, extracted, estimate
-SRAM clock lead, range over the 40   57.5 to 78.5    94.5 to 119.6   run 77, extracted, estimate
-SRAMs outside the window             0               0               run 77, extracted, estimate
+registers' mean clock arrival        192.4           309.3           run 89, extracted
+spread of the register arrivals      25.3            34.9            run 89, extracted
+earliest to latest register arrival  185.5 to 205.8  301.2 to 324.3  run 89, placement estimate
+SRAM clock lead, mean over the 40    69.6            110.0           run 89, extracted, estimate
+SRAM clock lead, range over the 40   60.7 to 77.1    90.0 to 124.5   run 89, extracted, estimate
+SRAMs outside the window             0               0               run 89, extracted, estimate
 window for the lead                  45 to 163       21 to 161       plan, estimate
 ===================================  ==============  ==============  ===========================
 
@@ -245,10 +248,11 @@ lead, through chains on a wide rule from two SRAM roots on the root net, three o
 the root net itself by the port (plan, SRAM clock structure). The window is the one the plan
 derives (SRAM clock lead), the range in which the SRAM inputs meet hold without hold buffers and
 the read data meets hold at the flops, with 10 ps of margin. On the layouts of releases 1.3
-and 1.4 all 40 SRAMs lead inside the window at both corners; on release 1.3's first layout
+to 1.5 all 40 SRAMs lead inside the window at both corners on the extraction (on placement
+estimates 8 lead by less than 45 ps at FF in release 1.5); on release 1.3's first layout
 (b1f47f8) the two of bank 1 row s3 led by only 34.3 and 34.5 ps at FF. Since release 1.3 the
-chains go first in the main route, held to M6 and M7, and on release 1.4's layout thirteen
-chain nets keep 2.5 to 8.8 um of narrow or tapered wire beyond their pins (pending list,
+chains go first in the main route, held to M6 and M7, and on release 1.5's layout two
+chain nets keep 4.6 and 4.75 um of narrow or tapered wire beyond their pins (pending list,
 sram_chain_rule). No hold buffer remains on an SRAM input,
 against 11 on 8 pins in release 1.2 and 245 in release 1.0. The lead asks nothing more of
 the chip's clock, but every figure here that touches an SRAM rests on the macros'
@@ -256,8 +260,8 @@ typical-only views and is an estimate.
 
 In shift mode scan_en is held at 1 and clk runs at 4.0 ns on the same tree. Every port
 then has a budget of 1.6 ns from the same mean arrival, and rst_n keeps its bound of one
-functional period. The 16 chains hold 1,270 to 1,302 flops each on release 1.4's final
-netlist (run 77), stitched along the clock gates, so a load takes 1,302 shift cycles, 5.2 us.
+functional period. The 16 chains hold 1,273 to 1,303 flops each on release 1.5's final
+netlist (run 89), stitched along the clock gates, so a load takes 1,303 shift cycles, 5.2 us.
 
 What the chip's clock must give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,27 +345,27 @@ uncertainties, case analysis, loads, drivers, derates and exceptions. Each input
 budget plus the reference register's arrival (late for -max, early for -min), and each output
 delay the budget less it, both counted from the clock edge at the input of the clk driver.
 Case analysis on scan_en moves the tree's arrivals, so shift mode has a reference register of
-its own. On release 1.4's layout (commit 1f22b2a, views of run 78) the files give:
+its own. On release 1.5's layout (commit 6a0f7fe, views of run 91) the files give:
 
-=====  ======  =========================================  ============  ===========  ==========
-Mode   Corner  Reference register                         Early (ps)    Late (ps)    Mean (ps)
-=====  ======  =========================================  ============  ===========  ==========
-func   SS      u_bank2.u_owed.owed[111]                   293.957       345.941      319.948
-func   FF      u_bank1.u_input_queue.g_entry[3].held[70]  180.212       209.424      194.817
-shift  SS      u_bank1.u_owed.u_scan.word[17]             292.704       343.884      318.293
-shift  FF      u_bank3.u_owed.u_scan.word[23]             179.580       207.035      193.309
-=====  ======  =========================================  ============  ===========  ==========
+=====  ======  ===================================================  ============  ===========  ==========
+Mode   Corner  Reference register                                   Early (ps)    Late (ps)    Mean (ps)
+=====  ======  ===================================================  ============  ===========  ==========
+func   SS      u_bank1.u_update_queue.g_entry[1].held[100]          283.407       335.162      309.285
+func   FF      u_bank2.u_owed.owed[35]                              176.946       207.800      192.373
+shift  SS      u_bank2.u_scheduler.s0_origin[21]                    281.853       332.624      307.239
+shift  FF      u_bank0.u_due.u_scan.word[9]                         177.382       206.446      191.913
+=====  ======  ===================================================  ============  ===========  ==========
 
 =====  ======  =====================  ======================
 Mode   Corner  quote* inputs          quote*_ready outputs
                (-max / -min, ps)      (-max / -min, ps)
 =====  ======  =====================  ======================
-func   SS      686.941 / 293.957      -4.941 / -293.957
-func   FF      550.424 / 180.212      131.576 / -180.212
+func   SS      676.162 / 283.407      5.838 / -283.407
+func   FF      548.800 / 176.946      133.200 / -176.946
 =====  ======  =====================  ======================
 
 Every -max delay counts from the reference register's late arrival, so against the mean an
-output's -max delay is smaller by half that register's spread (26.0 ps at SS, 14.6 ps at FF).
+output's -max delay is smaller by half that register's spread (25.9 ps at SS, 15.4 ps at FF).
 The chip's paths from the block's outputs keep that much less of the budget, and its paths
 into the inputs gain the same. The -min delays count from the early arrival, so for hold too
 the inputs gain and the outputs lose: the block accepts inputs that change that much earlier
@@ -379,7 +383,7 @@ paths from the inputs and to the outputs, setup and hold, with that of the block
 constraints. ``make views`` fails where any of the four differs by more than 0.5 ps, and it was
 seen to fail on a copy of the func file at FF whose south -min input delay was raised by
 1 ps (input hold 10.991 against 10.455 ps, on run 16's layout). On run 30 no slack differed
-by more than 0.001 ps, and so on run 67 (release 1.3) and run 78 (release 1.4). The last
+by more than 0.001 ps, and so on runs 67, 78 and 91 (releases 1.3 to 1.5). The last
 column times the same hand-off files through the models in the load check
 below, where the chip's clk driver and the models' tables add their own differences:
 
@@ -387,30 +391,30 @@ below, where the chip's clk driver and the models' tables add their own differen
 Mode   Corner  Check         Block's SDC,     Hand-off SDC,    Hand-off SDC,
                              flat (ps)        flat (ps)        models (ps)
 =====  ======  ============  ===============  ===============  ==============
-func   SS      input setup   43.535           43.534           42.11
-func   SS      output setup  83.466           83.467           82.41
-func   SS      input hold    64.604           64.604           64.65
-func   SS      output hold   109.835          109.836          109.80
-func   FF      input setup   194.815          194.816          193.46
-func   FF      output setup  196.927          196.927          196.51
-func   FF      input hold    35.922           35.922           36.13
-func   FF      output hold   47.998           47.998           48.13
-shift  SS      input setup   1940.311         1940.311         969.46
-shift  SS      output setup  1977.832         1977.832         1977.86
-shift  SS      input hold    63.351           63.351           63.39
-shift  SS      output hold   111.089          111.089          111.05
-shift  FF      input setup   2141.615         2141.615         940.26
-shift  FF      output setup  2158.707         2158.707         2158.59
-shift  FF      input hold    35.290           35.290           35.50
-shift  FF      output hold   50.828           50.828           48.76
+func   SS      input setup   51.834           51.833           51.66
+func   SS      output setup  84.251           84.252           83.56
+func   SS      input hold    45.036           45.035           44.83
+func   SS      output hold   96.930           96.930           97.15
+func   FF      input setup   203.438          203.439          203.38
+func   FF      output setup  193.351          193.351          193.29
+func   FF      input hold    29.657           29.657           30.94
+func   FF      output hold   44.480           44.480           44.49
+shift  SS      input setup   1952.253         1952.253         910.46
+shift  SS      output setup  1981.082         1981.082         1980.68
+shift  SS      input hold    43.481           43.481           43.27
+shift  SS      output hold   116.741          116.741          98.70
+shift  FF      input setup   2142.673         2142.673         923.80
+shift  FF      output setup  2153.624         2153.623         2153.56
+shift  FF      input hold    30.093           30.093           31.38
+shift  FF      output hold   54.438           54.438           44.05
 =====  ======  ============  ===============  ===============  ==============
 
 The models are written in func mode, with scan_en held at 0, so shift mode timed through them
 still sees the functional paths. Its input setup through the models is therefore 1.0 to 1.2 ns
-below the flat figure, and its output hold up to 2.1 ps lower. The table is from run 78, on
-release 1.4's layout. Run 67's flat figures on release 1.3's layout differed from these by up
-to 16 ps and its shift-mode input setup through the models by up to 161 ps, and run 30's
-figures on release 1.0's layout differed from run 67's by up to 40 ps.
+below the flat figure, and its output hold up to 18 ps lower. The table is from run 91, on
+release 1.5's layout. Run 78's flat figures on release 1.4's layout differed from these by up
+to 20 ps, run 67's on release 1.3's by up to 16 ps from run 78's, and run 30's figures on
+release 1.0's layout differed from run 67's by up to 40 ps.
 
 Every figure on this page rests in part on the SRAMs' typical-only views and is an estimate.
 
@@ -421,8 +425,8 @@ top (``constance_qb_chip``) with one instance of the block, and the mode's const
 compares the pins of the LEF with the ports and pin groups of the Liberty, by name and
 direction, checks that every pin of the instance has its Liberty port, and runs
 ``report_checks`` at the inputs and the outputs. A warning, an error, "not found", a FAIL line
-or a session that stops early fails it. On run 78 (release 1.4) all four sessions passed, as
-on runs 30 and 67, with 1,173 signal
+or a session that stops early fails it. On run 91 (release 1.5) all four sessions passed, as
+on runs 30, 67 and 78, with 1,173 signal
 pins and the supplies VDD and VSS on both sides. ``make views-check-broken`` shows the check
 failing once on a fast Liberty without the pin group of ``quote0_data[69]`` and once on func
 constraints that also load ``quote9_ready``, a port the block does not have. The first case
@@ -432,22 +436,22 @@ from the bus declaration.
 The load check also reports, from each Liberty, how much hold the worst input asks beyond a
 zero input delay counted from the reference register's early arrival, as the hand-off files
 and the sign-off count it. The figure is the hold constraint at an ideal clock transition and
-the worst data transition, less that arrival. On run 78 (release 1.4) the worst input is
-``quote1_data[71]`` at both corners:
+the worst data transition, less that arrival. On run 91 (release 1.5) the worst input is
+``quote1_data[16]`` at both corners:
 
 =====  ======  ===================  ===================  ===================
 Mode   Corner  Hold after the       Early arrival of     Beyond a zero
                clock pin (ps)       the reference (ps)   input delay (ps)
 =====  ======  ===================  ===================  ===================
-func   FF      149.55               180.212              -30.66
-shift  FF      149.55               179.580              -30.03
-func   SS      257.61               293.957              -36.35
-shift  SS      257.61               292.704              -35.09
+func   FF      154.83               176.946              -22.12
+shift  FF      154.83               177.382              -22.55
+func   SS      254.68               283.407              -28.73
+shift  SS      254.68               281.853              -27.17
 =====  ======  ===================  ===================  ===================
 
-A zero input delay therefore covers hold at every input, by at least 30.0 ps at FF before the
+A zero input delay therefore covers hold at every input, by at least 22.1 ps at FF before the
 8 ps hold uncertainty. Through the models, with the clk driver's transition, the worst input
-hold slack after that uncertainty is 36.13 ps in func mode at FF.
+hold slack after that uncertainty is 30.94 ps in func mode at FF.
 
 
 What was not checked
@@ -456,13 +460,13 @@ What was not checked
 * Every slack, power and drop figure rests on the SRAMs' typical-only views.
 * The spacing of the chip's feed points was tried only on the flow's load (record 018), not
   on the workload's.
-* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 142,059
-  markers in 14 rules that stock blocks also break are not judged (run 76).
-* Thirteen SRAM clock chain nets keep 2.5 to 8.8 um of narrow or tapered wire beyond their
+* The sign-off's DRC deck runs on a sample of 238 of the die's 1,189 windows, and 142,668
+  markers in 14 rules that stock blocks also break are not judged (run 88).
+* Two SRAM clock chain nets keep 4.6 and 4.75 um of narrow or tapered wire beyond their
   pins, over the chain check's bound (plan, SRAM clock structure; pending list,
   sram_chain_rule).
 * The equivalence proofs hold scan_en at 0 and leave the scan outputs out. The scan chains
   are covered by the shift simulation of the final netlist.
 * No flat timing of the block inside a chip was run. Hold there can come out a few ps worse
-  than in the block alone, and the block keeps 10.4 ps of hold slack at FF (run 76; release
-  1.3: 7.5 ps).
+  than in the block alone, and the block keeps 9.2 ps of hold slack at FF (run 88; release
+  1.4: 10.4 ps, release 1.3: 7.5 ps).

@@ -87,6 +87,17 @@ Run   Stage reached       Commit    WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 79    release of run 76   9893f73   +39.0       0          +10.4      n/a         0         73,227       024_query_port.rst
 80    views of run 76     e51a09e   n/a         n/a        n/a        n/a         n/a       73,227       024_query_port.rst
 81    make ci (CI)        4899239   +44.4       0          +10.8      4 tracks    0         73,227       024_query_port.rst
+82    make test           1174dd6   n/a         n/a        n/a        n/a         n/a       n/a          025_query_rate.rst
+83    GDS (clean clone)   1174dd6   +41.6       0          +9.0       2 tracks    0         73,065       025_query_rate.rst
+84    sign-off of run 83  6ec86d4   n/a         n/a        n/a        n/a         0         73,065       025_query_rate.rst
+85    global route (tr.)  6ec86d4   +20.9       n/a        n/a        8 tracks    n/a       n/a          025_query_rate.rst
+86    GDS (scratch)       1174dd6   +41.6       0          +9.0       2 tracks    0         73,065       025_query_rate.rst
+87    make test           51447d7   n/a         n/a        n/a        n/a         n/a       n/a          025_query_rate.rst
+88    sign-off (clone)    6a0f7fe   +40.9       0          +9.2       1 track     0         73,255       025_query_rate.rst
+89    own checks, run 88  a1e490a   n/a         n/a        n/a        n/a         n/a       73,255       025_query_rate.rst
+90    release of run 88   a1e490a   +40.9       0          +9.2       n/a         0         73,255       025_query_rate.rst
+91    views of run 88     a1e490a   n/a         n/a        n/a        n/a         n/a       73,255       025_query_rate.rst
+92    make ci (CI)        f04dd02   +45.5       0          +9.5       1 track     0         73,255       025_query_rate.rst
 ====  ==================  ========  ==========  =========  =========  ==========  ========  ===========  ==========================
 
 Runs 15 to 22 carry the west input register. Run 15 ran on a working tree that was never
@@ -189,3 +200,14 @@ e4281d0. The overflow of runs 75 and 78 is the reading of record 012.
 Run 79 is the release run in run 76's clone moved to 9893f73, run 80 its views, load check and
 hand-off GDS comparison in the clone moved to e51a09e, and run 81 ``make ci`` through
 ``.ci/run`` on a clean clone of 4899239 with an empty HOME and a bare environment.
+Runs 82 to 92 are release 1.5's, the RTL with the query port's stop rule and the urgent
+evictions' share mended (record 025): runs 82 and 87 ``make test`` on the working trees of
+1174dd6 and 51447d7, run 83 the flow of 1174dd6 on a clean clone and run 84 its sign-off
+(electrical and gate simulation failed, stopped after DRC), run 85 a partial placement
+blockage under the wheel pairs, stopped at global route, run 86 the routed ECO's slew step on
+run 83's database in a scratch worktree, run 88 ``make signoff SIGNOFF_ARGS=--record`` on a
+clean clone of 6a0f7fe beside the locked limits, run 89 ``make own-checks`` in that clone
+moved to a1e490a, run 90 the release run and run 91 the views, load check and hand-off GDS
+comparison there, and run 92 ``make ci`` through ``.ci/run`` on a clean clone of f04dd02 with
+an empty HOME and a bare environment. The overflow of runs 83, 85, 88 and 92 is the reading of
+record 012; run 92's flow figures are its own.
