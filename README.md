@@ -136,11 +136,11 @@ Open items. Which kind each is:
 | Hold slack after routing, FF | at least 0 | +9.2 ps (sign-off, estimate); +9.5 ps (flow, estimate) | 6a0f7fe, run 88 |
 | Slew at SS, every pin | at most 320 ps | worst 276.6 ps | 6a0f7fe, run 88 |
 | Clock skew at the port registers | at most 42.7 ps | 14.4 ps (FF), 18.5 ps (SS) | 6a0f7fe, run 88 |
-| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 60.7 to 77.1 ps, SS 90.0 to 124.5 ps, all inside (flow's extraction, estimate) | a1e490a, run 89 (own check) (clock report) |
+| SRAM clock lead of each of the 40 SRAMs, FF / SS | 45 to 163 ps / 21 to 161 ps (plan) | FF 60.7 to 77.1 ps, SS 90.0 to 124.5 ps, all inside (flow's extraction, estimate) | a1e490a, run 89 (clock report) |
 | SRAM chain wire off the wide rule | at most 1.0 um a pin (plan) | 2 of 82 nets over, worst 4.75 um against 2.00 um (not met, pending sram_chain_rule); release 1.4: 13 of 102 | a1e490a, run 89 (own check) |
 | Static IR drop at SS, M9 straps fed along their length | at most 3% per rail, 18.9 mV at 0.63 V | VDD 1.64% (10.4 mV), VSS 1.31% (8.3 mV) (estimate) | 6a0f7fe, run 88 |
 | Power, workload, SS | | 223.7 mW, 199.3 of it in the macros (estimate; release 1.4: 223.8) | 6a0f7fe, run 88 |
-| Hold buffers on SRAM inputs / SRAM clock buffers | | 0 / 82 | a1e490a, run 89 (own check) (clock report) |
+| Hold buffers on SRAM inputs / SRAM clock buffers | | 0 / 82 | a1e490a, run 89 (clock report) |
 | Scan shift at 250 MHz | passes | 16 chains of 1,273 to 1,303 flops, 20,606 flops, pass | a1e490a, run 89 (own check) |
 | DRC, LVS, equivalence, gate simulation | pass | pass | 6a0f7fe, run 88 |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock and frozen included), then the latency figures and the power breakdown passed; own checks passed in run 89 | 6a0f7fe, run 88 |
