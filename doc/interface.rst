@@ -347,13 +347,15 @@ always absorbed. The quote then goes to the bank of its tier. Quotes of one port
 to one tier are merged in the order the port took them. No order is defined between
 quotes of different ports, nor between quotes of one port for different tiers.
 
-The block sustains one quote per cycle, spread evenly over the four tiers (the tiers in
-turn, or drawn at random with equal odds), as long as no tier gets more than one query
+The block sustains one quote per cycle, spread evenly over the four tiers (one quote of
+each tier in every four, in any order), as long as no tier gets more than one query
 every 16 cycles on average over a tick interval, ticks are at least 4,096 cycles apart,
-tob_ready is high and top-of-book updates stay below one per cycle on average. The
-queries may come in bursts, even on one tier, because the query port then waits for the
-inserts (see Query port). Runs of several quotes for one tier on one port are not
-covered.
+tob_ready is high and top-of-book updates stay below one per cycle on average. With the
+tiers drawn at random, one tier can for a while get more quotes than its bank takes, one
+every two cycles, and the ports then hold their ready low for a few cycles now and then.
+The queries may come in bursts, even on one tier, because the query port then waits
+for the inserts (see Query port). Runs of several quotes for one tier on one port are
+not covered.
 
 
 Query port

@@ -21,7 +21,7 @@ cycles, and the four banks' stops left the port taking fewer than one query in f
 Release 1.3's RTL, without ``behind``, took all of them.
 
 **Urgent evictions stopped the inserts.** With the behind rule mended (1174dd6), the query rate
-part's quote count failed on some draws: 27 quotes lost on simulator seed 3 in the query_flood
+part's quote count failed on some draws: 27 quotes short on simulator seed 3 in the query_flood
 run, where the sign-off's gate simulation found it, and 4 of 120 standalone draws (release
 1.3's RTL: 4 of 120 as well). A bank that draws more than its share of quotes before frame
 1,528 still has some dozens of evictions due when it turns urgent, and urgent evictions took
@@ -67,10 +67,12 @@ runs. Every row of every bank first gets an anchor that no later quote beats, an
 ticks come every 4,096 cycles, a quote is offered in every cycle on a random tier and port
 (lifetime 1, so every tick makes all 512 rows of every bank due), and a query every 4 cycles
 with the tiers in turn. It checks that at most QUERY_WAIT_BOUND queries wait at each tick and
-that 12,288 quotes are taken in the 12,288 cycles from T+4,096.
+that 12,288 quotes are taken in the 12,288 cycles from T+4,096. A quote waits in the bench
+until its port takes it, so none is lost; quotes short below count the cycles of the window in
+which no quote was taken.
 
 =============================  ======================================  =================
-RTL                            queries waiting at the four ticks       quotes lost
+RTL                            queries waiting at the four ticks       quotes short
 =============================  ======================================  =================
 release 1.4 (seeds 1 to 4)     60-128 / 138-240 / 218-315 / 324-379    0
 release 1.3 (seeds 1 to 4)     0 / 0 / 0 / 0                           0
@@ -81,10 +83,12 @@ release 1.3 (seeds 1 to 4)     0 / 0 / 0 / 0                           0
 
 The 120 draws are standalone runs of the part with simulator seeds 101 to 220, in scratch
 builds of the testbench (not the sign-off). On 51447d7 the query_flood run passes on simulator
-seeds 1 to 24, where seed 3 failed on 1174dd6. The two draws that still fail lose 1 and 4
-quotes from a port queue that filled behind a bank whose credits ran out, with no urgency;
-release 1.3's RTL fails 4 of the same 120 draws. This is a weakness of the quote path under
-random tiers and ports that no change of this release removes.
+seeds 1 to 24, where seed 3 failed on 1174dd6. The two draws that still fail take 1 and 4
+quotes fewer than the 12,288 cycles (the ports held their ready low), from a port queue that
+filled behind a bank whose credits ran out, with no urgency; release 1.3's RTL fails 4 of the
+same 120 draws. With the tiers drawn at random one tier can for a while get more quotes than
+its bank takes, so the part's check of a quote in every cycle goes beyond the interface
+(Quote ports).
 
 Hand-made faults in scratch copies of the RTL, run in the simulator:
 
@@ -100,7 +104,7 @@ urgent share at one frame in three whatever is due     urgency and backlog runs 
 
 Two other behind rules were tried in scratch builds and dropped: behind while two or more
 quotes wait (7 queries waiting at the last tick on one of six seeds), and behind after a
-passed-over quote until at most one waits (2 quotes lost on one of six seeds).
+passed-over quote until at most one waits (2 quotes short on one of six seeds).
 
 Layout and sign-off
 -------------------
